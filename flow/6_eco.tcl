@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design
 kit_dont_use {L SL}
 repair_timing -setup -repair_tns 100
 kit_dont_use {L}
@@ -62,8 +63,7 @@ kit_dont_use {L}
 detailed_placement
 check_placement -verbose
 
-# The router keeps the old wires of a net whose pins moved, so every net of a new, moved or
-# resized cell loses its wires and is routed again.
+# changed nets
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -75,17 +75,24 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-dict for {name net} $touched {
+puts "eco: [dict size $touched] nets changed"
+global_route -end_incremental
+
+# detailed route
+# With the unchanged nets' wires kept, the router's first pass on the tile counted 1.4 million
+# violations at 80%, where a first pass from no wires ends near 20,000 (runs tile-eco-1 and
+# tile-route-3). Every signal wire is therefore taken off, and the nets are routed again from
+# their guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-
 set drc_report $::env(REPORTS)/6_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report r]
@@ -106,7 +113,7 @@ check_placement -verbose
 check_supply_pins
 
 set report [open $::env(REPORTS)/6_eco.rpt w]
-puts $report "eco nets routed again [dict size $touched]"
+puts $report "eco nets changed [dict size $touched]"
 puts $report "detailed route violations $violations"
 close $report
 write_db $::env(RESULTS)/6_eco.odb
