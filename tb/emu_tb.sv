@@ -912,6 +912,20 @@ module emu_tb;
       put_segment(fresh_dst(), $urandom_range(1, 6), 0, 63);
     put_flush();
     drain();
+
+    // applies at the widest shifts, where every product rounds to zero
+    // the SiLU is bypassed because it also maps -1 to 0 and would hide a negative product rounded down
+    for (int shift = 28; shift < 32; shift++) begin
+      config_t settings;
+      settings.bypass = 1'b1;
+      settings.shift = 5'(shift);
+      for (int k = 0; k < CHANNELS; k++)
+        settings.scale[k] = 8'(k % 2 == 0 ? $urandom_range(1, 15) : $urandom_range(16, 255));
+      apply(settings, 0);
+      put_segments(8, 2, 8);
+      put_flush();
+      drain();
+    end
   endtask
 
   // segments closed by a flush
