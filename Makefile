@@ -91,9 +91,9 @@ $(TILE)/6_eco.odb: flow/6_eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE
 
 # The final stage checks the chains against their report and merges the GDS with klayout.
 $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.v $(TILE)/6_final.spef &: flow/7_finish.tcl flow/emu_tile/views.tcl flow/scan_stitch.tcl \
-  flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/6_route.odb
+  flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/6_eco.odb
 	@mkdir -p $(dir $(TILE_ROUTED_PICTURE))
-	$(call logged,$(TILE_ENV) PICTURE=$(TILE_ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TILE)/logs/7_finish.log)
+	$(call logged,$(TILE_ENV) FINISH_SOURCE=6_eco.odb PICTURE=$(TILE_ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TILE)/logs/7_finish.log)
 	convert $(TILE_ROUTED_PICTURE) -colors 32 PNG8:$(TILE_ROUTED_PICTURE)
 
 # The timing views are written one corner a session.
@@ -167,9 +167,9 @@ $(TOP)/6_eco.odb: flow/6_eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb
 	$(call logged,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_eco.log)
 
 $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef &: flow/7_finish.tcl flow/scan_stitch.tcl flow/emu/clock_report.tcl \
-  $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb $(TILE)/6_final.gds
+  $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb $(TILE)/6_final.gds
 	@mkdir -p $(dir $(TOP_PICTURE))
-	$(call logged,$(TOP_ENV) PICTURE=$(TOP_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/7_finish.log)
+	$(call logged,$(TOP_ENV) FINISH_SOURCE=6_eco.odb PICTURE=$(TOP_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/7_finish.log)
 	convert $(TOP_PICTURE) -colors 32 PNG8:$(TOP_PICTURE)
 
 $(TOP)/emu_ss.lib $(TOP)/emu.lef &: flow/8_abstract.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_final.odb
