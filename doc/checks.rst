@@ -49,6 +49,13 @@ figures that rest on an SRAM arc are estimates. Every one of the eight worst
 slacks must be zero or more. ``build/flat/flat_timing.rpt`` also lists the
 worst paths that cross a tile boundary.
 
+A note gives the number of drivers without parasitics. On the layouts of
+tile-eco-2 and top-route-2 there were 7,899, and a listing of them
+(``report_parasitic_annotation -report_unannotated``) showed only the outputs
+of the tree builder's dummy load cells (``clkload*``, 825 in each tile and
+1,193 at the top) and the 106 input ports that the design does not read. None
+of them drives a net.
+
 Clock report
 ------------
 

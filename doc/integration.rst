@@ -48,9 +48,9 @@ Ports
 Every port is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to load
 4 fF, and every port switches into or out of a register at the port. The port
 budgets of ``doc/interface.rst`` count from the mean clock arrival at the port
-registers, which stands 732 to 794 ps after the ``core_clk`` port at SS
-(estimated at the clock tree stage, run top-cts-1), because the top's flops are
-delayed to the tiles' insertion.
+registers, which stands 727.3 to 768.7 ps after the ``core_clk`` port at SS
+on the extracted layout (run top-route-2), because the top's flops are delayed
+to the tiles' insertion.
 The chip's constraints must take that latency into account, for example with a
 ``set_clock_latency -source`` equal to the block's mean insertion.
 

@@ -11,36 +11,38 @@ AHB-Lite register slave. The target is ASAP7 at 1066.7 MHz (937.5 ps).
 
 ![routed top](doc/images/emu_routed.png)
 
-The design is **not signed off**, and no whole `signoff` run has been made
-at either level yet. In the first full pass both levels reached GDS with their
-detailed routing capped at two passes (runs tile-route-3 and top-route-1), so
-router violations, setup and hold misses and slew misses remain; the tile's
-layout and timing checks and the project's own checks have been run on it,
-and every miss found stands in `signoff/pending`. The largest is the clock
-insertion delay, 131 ps over the specification's 595 ps at SS, measured flat on the extracted layouts. The RTL
-is frozen (see `doc/plan.rst`).
+The design is **not signed off**. Both levels reached GDS in the first full
+pass and each has had one whole `signoff` run. The tile went through its ECO
+and routed clean (run tile-eco-2); its run (signoff-tile-3) leaves setup,
+hold and slew misses open. The top was built on the tile's final views, but
+its detailed routing was capped at two passes and it has had no ECO (run
+top-route-2), so its run (signoff-top-2) also fails routing, DRC and LVS at
+the router's leftovers, and its static IR drop is over the top's share. Every
+miss stands in `signoff/pending`. The largest are the clock insertion delay,
+about 137 ps over the specification's 595 ps at SS, and the skew, measured
+flat on the extracted layouts. The RTL is frozen (see `doc/plan.rst`).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 937.5 ps | tile -196.2 ps, top -108.7 ps at SS on the extracted layout (+2.8 ps and +0.1 ps after the trees); not yet repaired by ECO | tile-route-3, top-route-1 |
-| throughput | at least 666 edges per 1000 cycles | 666 | `signoff run signoff/emu.toml --only bench` (workload run) |
-| tile cells | planned 54,000 (estimate 27,000) | 44,027 | synthesis-1 (later synthesis) |
+| core clock | 937.5 ps | tile -17.5 ps at SS after its ECO, top -97.1 ps at SS without ECO, flat -97.1 ps, on the extracted layouts | tile-eco-2, top-route-2, `make flat-timing` |
+| throughput | at least 666 edges per 1000 cycles | 666 | signoff-tile-3 (workload run) |
+| tile cells | planned 54,000 (estimate 27,000) | 44,022 | synthesis-1 (later synthesis) |
 | top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | synthesis-1 |
 | starting utilization | 53% | 53.0% of the tile core with its SRAMs (62.3% after routing) | tile-cts-2, `make metrics` |
 | die outline | from 53% | 621.648 x 310.770 um | tile-cts-2, top-cts-1 |
-| channels between tiles | at most 12 um | 9.990 um | `make metrics` on top-route-1 |
-| insertion, flat | at most 595 ps | 612 to 726 ps at SS (missed), 544 ps at FF | `make clock-report` on tile-route-3, top-route-1 |
-| skew, flat | at most 100 ps | 113.7 ps at SS (missed), 98.8 ps at FF | `make clock-report` on tile-route-3, top-route-1 |
-| hold at FF | no violation | tile -35.8 ps, top -49.0 ps on the extracted layout | tile-route-3, top-route-1 |
-| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | `make metrics` on tile-route-3, top-route-1 |
-| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.5% | `make metrics` on tile-route-3, top-route-1 |
-| testbench coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | `signoff run signoff/emu.toml --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants-1 |
-| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top, through the tiles) | `make check-scan-shift-tile`, `check-scan-shift-top` on tile-route-3, top-route-1 |
-| routing | no violation | tile 1,875, top 2,049 router violations after two passes | tile-route-3, top-route-1 |
-| IR drop | 3% per rail (1% tile, 2% top) | not measured yet | |
+| channels between tiles | at most 12 um | 9.990 um | `make metrics` on top-route-2 |
+| insertion, flat | at most 595 ps | 605.6 to 732.1 ps at SS (missed), 536.3 ps at FF | `make clock-report` on tile-eco-2, top-route-2 |
+| skew, flat | at most 100 ps | 126.5 ps at SS (missed), 97.4 ps at FF | `make clock-report` on tile-eco-2, top-route-2 |
+| hold at FF | no violation | tile -4.3 ps, top -34.4 ps, flat -56.9 ps on the extracted layouts | tile-eco-2, top-route-2, `make flat-timing` |
+| hold buffers | under 10% of cell area | tile 2.6%, top 7.5%, whole engine 3.1% | `make metrics` on tile-eco-2, top-route-2 |
+| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | `make metrics` on tile-eco-2, top-route-2 |
+| testbench coverage | 90% of lines and branches | whole design 99.0% lines, 98.8% branches; tile modules 99.2% lines, 99.2% branches | `signoff run signoff/emu.toml --only coverage`, signoff-tile-3 |
+| mutants | 85% of 30, 70% of 20 in control | top draw 29 of 30 and 18 of 20, tile draw 29 of 30 and 18 of 20 | mutants-1, mutants-2 |
+| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top, through the tiles) | `make check-scan-shift-tile`, `check-scan-shift-top` on tile-eco-2, top-route-2 |
+| routing | no violation | tile 0, top 2,055 router violations after two passes | tile-eco-2, top-route-2 |
+| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59% VDD, 0.56% VSS; top 3.54% VDD, 4.42% VSS (missed) | signoff-tile-3, signoff-top-1 |
 
 The run records are in `runs/` (table in `runs/index.rst`), the
 specification in `doc/` (start with `doc/plan.rst` and `doc/interface.rst`),
