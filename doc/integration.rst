@@ -67,9 +67,11 @@ Power
 
 The supplies are ``VDD`` and ``VSS``. The top's grid ends in M9 straps 1.6 um
 wide on a pitch of 10.8 um, which are the block's supply pins. The drop
-analysis feeds each supply at one point of its M9 strap in every 50 x 50 um
-cell of the die (``signoff/emu_bumps.toml``), which assumes one bump a supply in
-each such cell. The static drop budget of 3% a rail is shared as 2% for the
+analysis assumes a VDD and a VSS bump in every 50 x 50 um cell of the die, side
+by side across the cell's middle, each with a pad of 16 um square on M9. A pad
+feeds every strap of its supply under it, at points 4 um apart along the strap
+(``signoff/emu_bumps.toml``, 714 points a supply). The chip's bumps must be at
+least as dense and as wide. The static drop budget of 3% a rail is shared as 2% for the
 top and 1% inside a tile.
 
 Routing

@@ -485,8 +485,8 @@ supply pins on the M6 straps. The top has M1 rails and M5 and M6 straps
 in the spine and strips, M7 vertical straps over the whole die, M8 horizontal
 and M9 vertical straps, and it connects to the tile pins from M7. The chip's
 bumps are assumed to land on M9, one for each supply in each 50 x 50 um cell,
-about 60 per supply over the die. The feed points for the drop analysis are
-the M9 strap points under each bump.
+91 per supply over the die. The feed points for the drop analysis are the M9
+strap points under each bump, whose pad is taken as 16 um square.
 
 The drops of the two levels add, and the specification's limit of 3% per rail
 is shared out as 1% inside a tile and 2% at the top.
