@@ -130,3 +130,42 @@ not produce.
      - 2,049 (router)
      - 7,834 (metrics)
      - :doc:`top-route-1`
+   * - tile-eco-1
+     - emu_tile
+     - ECO, stopped in its first routing pass
+     - -
+     - -
+     - -
+     - 0
+     - 1,433,127 (pass 1, 80%)
+     - -
+     - :doc:`tile-eco-1`
+   * - tile-eco-2
+     - emu_tile
+     - GDS after ECO (seven routing passes)
+     - -17.5 (extracted)
+     - -107
+     - -4.3 (extracted)
+     - 0
+     - 0 (router)
+     - 7,972 (sign-off)
+     - :doc:`tile-eco-2`
+   * - top-route-2
+     - emu
+     - GDS (two routing passes)
+     - -97.1 (extracted)
+     - -3,499
+     - -34.4 (extracted)
+     - 0
+     - 2,055 (router)
+     - 7,628 (metrics)
+     - :doc:`top-route-2`
+
+Sign-off runs
+-------------
+
+The whole runs of the ``signoff`` command have records of their own:
+:doc:`signoff-tile-1` (tile-route-3), :doc:`signoff-tile-3` (tile-eco-2, with
+signoff-tile-2) and :doc:`signoff-top-2` (top-route-2, with signoff-top-1).
+The mutant checks at both levels are in :doc:`mutants-1` and
+:doc:`mutants-2`.

@@ -12,15 +12,17 @@ AHB-Lite register slave. The target is ASAP7 at 1066.7 MHz (937.5 ps).
 ![routed top](doc/images/emu_routed.png)
 
 The design is **not signed off**. Both levels reached GDS in the first full
-pass and each has had one whole `signoff` run. The tile went through its ECO
-and routed clean (run tile-eco-2); its run (signoff-tile-3) leaves setup,
-hold and slew misses open. The top was built on the tile's final views, but
-its detailed routing was capped at two passes and it has had no ECO (run
-top-route-2), so its run (signoff-top-2) also fails routing, DRC and LVS at
-the router's leftovers, and its static IR drop is over the top's share. Every
-miss stands in `signoff/pending`. The largest are the clock insertion delay,
-about 137 ps over the specification's 595 ps at SS, and the skew, measured
-flat on the extracted layouts. The RTL is frozen (see `doc/plan.rst`).
+pass and each has had a whole `signoff` run. The tile went through its ECO
+and routed clean (run tile-eco-2), and its run (signoff-tile-3) leaves only
+setup, hold and slew misses open. The top was built on the tile's final
+views, but its detailed routing was capped at two passes and its GDS was
+finished from that route without the ECO that `make top-final` runs (run
+top-route-2). Its run (signoff-top-2) therefore also misses routing, DRC and
+LVS at the router's leftovers, and its static IR drop is over the top's
+share. Every miss stands in `signoff/pending`. The largest are the clock
+insertion delay, about 137 ps over the specification's 595 ps at SS, and the
+skew, measured flat on the extracted layouts. The RTL is frozen (see
+`doc/plan.rst`).
 
 ## Targets and results
 
@@ -42,7 +44,7 @@ flat on the extracted layouts. The RTL is frozen (see `doc/plan.rst`).
 | mutants | 85% of 30, 70% of 20 in control | top draw 29 of 30 and 18 of 20, tile draw 29 of 30 and 18 of 20 | mutants-1, mutants-2 |
 | scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top, through the tiles) | `make check-scan-shift-tile`, `check-scan-shift-top` on tile-eco-2, top-route-2 |
 | routing | no violation | tile 0, top 2,055 router violations after two passes | tile-eco-2, top-route-2 |
-| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59% VDD, 0.56% VSS; top 3.54% VDD, 4.42% VSS (missed) | signoff-tile-3, signoff-top-1 |
+| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59% VDD, 0.56% VSS; top 2.88% VDD, 3.36% VSS (missed) | signoff-tile-3, `signoff run signoff/emu.toml --only power,ir` on top-route-2 |
 
 The run records are in `runs/` (table in `runs/index.rst`), the
 specification in `doc/` (start with `doc/plan.rst` and `doc/interface.rst`),
@@ -62,8 +64,9 @@ counts as signed off.
     make ci                  # the test command: model checks, testbench at both levels with
                              # coverage and mutants, four-state reset check, tile flow through
                              # global placement with its checks, early sign-off runs
-    make tile-final          # the tile to GDS (tile-abstract for its LEF and Liberty views)
-    make top-final           # the top to GDS, on the tile's final views
+    make tile-final          # the tile to GDS through its ECO (tile-abstract for its LEF and
+                             # Liberty views)
+    make top-final           # the top to GDS through its ECO, on the tile's final views
     make signoff             # both levels from a clean checkout to GDS, the signoff command at
                              # each level, then flat timing, the clock report per tile position,
                              # physical metrics and the scan shift simulation
