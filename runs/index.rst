@@ -160,6 +160,16 @@ not produce.
      - 2,055 (router)
      - 7,628 (metrics)
      - :doc:`top-route-2`
+   * - top-eco-1
+     - emu
+     - GDS after ECO (seven routing passes)
+     - -6.9 (extracted)
+     - -30
+     - -5.5 (extracted)
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`top-eco-1`
 
 Sign-off runs
 -------------
