@@ -48,8 +48,8 @@ Ports
 Every port is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to load
 4 fF, and every port switches into or out of a register at the port. The port
 budgets of ``doc/interface.rst`` count from the mean clock arrival at the port
-registers, which stands 727.3 to 768.7 ps after the ``core_clk`` port at SS
-on the extracted layout (run top-route-2), because the top's flops are delayed
+registers, which stands 721.5 to 763.8 ps after the ``core_clk`` port at SS
+on the extracted layout (run top-eco-1), because the top's flops are delayed
 to the tiles' insertion.
 The chip's constraints must take that latency into account, for example with a
 ``set_clock_latency -source`` equal to the block's mean insertion.

@@ -28,22 +28,22 @@ skew, measured flat on the extracted layouts. The RTL is frozen (see
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 937.5 ps | tile -17.5 ps at SS after its ECO, top -97.1 ps at SS without ECO, flat -97.1 ps, on the extracted layouts | tile-eco-2, top-route-2, `make flat-timing` |
+| core clock | 937.5 ps | tile -17.5 ps, top -6.9 ps, flat -34.5 ps at SS on the extracted layouts after the ECOs | tile-eco-2, top-eco-1, `make flat-timing` |
 | throughput | at least 666 edges per 1000 cycles | 666 | signoff-tile-3 (workload run) |
 | tile cells | planned 54,000 (estimate 27,000) | 44,022 | synthesis-1 (later synthesis) |
 | top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | synthesis-1 |
 | starting utilization | 53% | 53.0% of the tile core with its SRAMs (62.3% after routing) | tile-cts-2, `make metrics` |
 | die outline | from 53% | 621.648 x 310.770 um | tile-cts-2, top-cts-1 |
-| channels between tiles | at most 12 um | 9.990 um | `make metrics` on top-route-2 |
-| insertion, flat | at most 595 ps | 605.6 to 732.1 ps at SS (missed), 536.3 ps at FF | `make clock-report` on tile-eco-2, top-route-2 |
-| skew, flat | at most 100 ps | 126.5 ps at SS (missed), 97.4 ps at FF | `make clock-report` on tile-eco-2, top-route-2 |
-| hold at FF | no violation | tile -4.3 ps, top -34.4 ps, flat -56.9 ps on the extracted layouts | tile-eco-2, top-route-2, `make flat-timing` |
-| hold buffers | under 10% of cell area | tile 2.6%, top 7.5%, whole engine 3.1% | `make metrics` on tile-eco-2, top-route-2 |
-| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | `make metrics` on tile-eco-2, top-route-2 |
+| channels between tiles | at most 12 um | 9.990 um | `make metrics` on top-eco-1 |
+| insertion, flat | at most 595 ps | 602.0 to 727.5 ps at SS (missed), 533.4 ps at FF | `make clock-report` on tile-eco-2, top-eco-1 |
+| skew, flat | at most 100 ps | 125.6 ps at SS (missed), 97.9 ps at FF | `make clock-report` on tile-eco-2, top-eco-1 |
+| hold at FF | no violation | tile -4.3 ps, top -5.5 ps, flat -18.2 ps on the extracted layouts | tile-eco-2, top-eco-1, `make flat-timing` |
+| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | `make metrics` on tile-eco-2, top-eco-1 |
+| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | `make metrics` on tile-eco-2, top-eco-1 |
 | testbench coverage | 90% of lines and branches | whole design 99.0% lines, 98.8% branches; tile modules 99.2% lines, 99.2% branches | `signoff run signoff/emu.toml --only coverage`, signoff-tile-3 |
 | mutants | 85% of 30, 70% of 20 in control | top draw 29 of 30 and 18 of 20, tile draw 29 of 30 and 18 of 20 | mutants-1, mutants-2 |
-| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top, through the tiles) | `make check-scan-shift-tile`, `check-scan-shift-top` on tile-eco-2, top-route-2 |
-| routing | no violation | tile 0, top 2,055 router violations after two passes | tile-eco-2, top-route-2 |
+| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top, through the tiles) | `make check-scan-shift-tile`, `check-scan-shift-top` on tile-eco-2, top-eco-1 |
+| routing | no violation | tile 0, top 0 router violations | tile-eco-2, top-eco-1 |
 | IR drop | 3% per rail (1% tile, 2% top) | tile 0.59% VDD, 0.56% VSS; top 2.88% VDD, 3.36% VSS (missed) | signoff-tile-3, `signoff run signoff/emu.toml --only power,ir` on top-route-2 |
 
 The run records are in `runs/` (table in `runs/index.rst`), the
