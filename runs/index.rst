@@ -176,6 +176,7 @@ Sign-off runs
 
 The whole runs of the ``signoff`` command have records of their own:
 :doc:`signoff-tile-1` (tile-route-3), :doc:`signoff-tile-3` (tile-eco-2, with
-signoff-tile-2) and :doc:`signoff-top-2` (top-route-2, with signoff-top-1).
+signoff-tile-2), :doc:`signoff-top-2` (top-route-2, with signoff-top-1) and
+:doc:`signoff-top-4` (top-eco-1, with signoff-top-3).
 The mutant checks at both levels are in :doc:`mutants-1` and
 :doc:`mutants-2`.

@@ -12,17 +12,14 @@ AHB-Lite register slave. The target is ASAP7 at 1066.7 MHz (937.5 ps).
 ![routed top](doc/images/emu_routed.png)
 
 The design is **not signed off**. Both levels reached GDS in the first full
-pass and each has had a whole `signoff` run. The tile went through its ECO
-and routed clean (run tile-eco-2), and its run (signoff-tile-3) leaves only
-setup, hold and slew misses open. The top was built on the tile's final
-views, but its detailed routing was capped at two passes and its GDS was
-finished from that route without the ECO that `make top-final` runs (run
-top-route-2). Its run (signoff-top-2) therefore also misses routing, DRC and
-LVS at the router's leftovers, and its static IR drop is over the top's
-share. Every miss stands in `signoff/pending`. The largest are the clock
-insertion delay, about 137 ps over the specification's 595 ps at SS, and the
-skew, measured flat on the extracted layouts. The RTL is frozen (see
-`doc/plan.rst`).
+pass, went through their ECOs and routed clean (runs tile-eco-2 and
+top-eco-1), and each has had a whole `signoff` run that ends in `SIGNOFF
+OPEN`. At the tile (signoff-tile-3) setup, hold and slew are open, at the
+top (signoff-top-4) the same and the static IR drop, and the top's levels
+check follows the tile's verdict. Every miss stands in `signoff/pending`. The
+largest are the clock insertion delay, about 133 ps over the specification's
+595 ps at SS, and the skew, measured flat on the extracted layouts. The RTL
+is frozen (see `doc/plan.rst`).
 
 ## Targets and results
 
@@ -44,7 +41,7 @@ skew, measured flat on the extracted layouts. The RTL is frozen (see
 | mutants | 85% of 30, 70% of 20 in control | top draw 29 of 30 and 18 of 20, tile draw 29 of 30 and 18 of 20 | mutants-1, mutants-2 |
 | scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top, through the tiles) | `make check-scan-shift-tile`, `check-scan-shift-top` on tile-eco-2, top-eco-1 |
 | routing | no violation | tile 0, top 0 router violations | tile-eco-2, top-eco-1 |
-| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59% VDD, 0.56% VSS; top 2.88% VDD, 3.36% VSS (missed) | signoff-tile-3, `signoff run signoff/emu.toml --only power,ir` on top-route-2 |
+| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59% VDD, 0.56% VSS; top 2.88% VDD, 3.36% VSS (missed) | signoff-tile-3, signoff-top-4 |
 
 The run records are in `runs/` (table in `runs/index.rst`), the
 specification in `doc/` (start with `doc/plan.rst` and `doc/interface.rst`),
