@@ -20,8 +20,8 @@ define logged
 endef
 
 .PHONY: all synth floorplan pdn place abstract
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-abstract
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-mend tile-final tile-abstract
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-mend top-final top-abstract
 .PHONY: ci ci-tile model-test bench-tile bench-top coverage-top check-reset-x test-check-reset-x check-floorplan check-floorplan-top test-check-floorplan test-flow-checks early-tile early-top
 .PHONY: clean-tile clean-top signoff signoff-tile signoff-top
 
@@ -52,6 +52,7 @@ tile-place: $(TILE)/4_place.odb
 tile-cts: $(TILE)/5_cts.odb
 tile-route: $(TILE)/6_route.odb
 tile-eco: $(TILE)/6_eco.odb
+tile-mend: $(TILE)/6_mend.odb
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
 tile-abstract: $(TILE)/emu_tile.lef $(TILE)/emu_tile_ss.lib $(TILE)/emu_tile_tt.lib $(TILE)/emu_tile_ff.lib
 
@@ -86,14 +87,18 @@ $(TILE)/6_route.odb: flow/6_route.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_route.log)
 
 # The ECO stage repairs setup and hold on extracted parasitics and routes the changed nets again.
-$(TILE)/6_eco.odb: flow/6_eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_route.odb
+$(TILE)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_route.odb
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_eco.log)
+
+# The mend stage takes the slew that the ECO left on its routed database.
+$(TILE)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_eco.odb
+	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_mend.log)
 
 # The final stage checks the chains against their report and merges the GDS with klayout.
 $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.v $(TILE)/6_final.spef &: flow/7_finish.tcl flow/emu_tile/views.tcl flow/scan_stitch.tcl \
-  flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/6_eco.odb
+  flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/6_mend.odb
 	@mkdir -p $(dir $(TILE_ROUTED_PICTURE))
-	$(call logged,$(TILE_ENV) FINISH_SOURCE=6_eco.odb PICTURE=$(TILE_ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TILE)/logs/7_finish.log)
+	$(call logged,$(TILE_ENV) FINISH_SOURCE=6_mend.odb PICTURE=$(TILE_ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TILE)/logs/7_finish.log)
 	convert $(TILE_ROUTED_PICTURE) -colors 32 PNG8:$(TILE_ROUTED_PICTURE)
 
 # The timing views are written one corner a session.
@@ -124,6 +129,7 @@ top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/6_route.odb
 top-eco: $(TOP)/6_eco.odb
+top-mend: $(TOP)/6_mend.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-abstract: $(TOP)/emu.lef $(TOP)/emu_ss.lib $(TOP)/emu_tt.lib $(TOP)/emu_ff.lib
 
@@ -164,13 +170,16 @@ $(TOP)/6_route.odb: flow/6_route.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_1_groute.odb
 	$(call logged,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_route.log)
 
 # The ECO's clock step matches the top's flops to the tile insertion again on extracted wires.
-$(TOP)/6_eco.odb: flow/6_eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb $(TILE_CLOCK_REPORT)
+$(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb $(TILE_CLOCK_REPORT)
 	$(call logged,$(TOP_ENV) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log)
 
+$(TOP)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb
+	$(call logged,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_mend.log)
+
 $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef &: flow/7_finish.tcl flow/scan_stitch.tcl flow/emu/clock_report.tcl \
-  $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb $(TILE)/6_final.gds
+  $(TOP_LEVEL_SCRIPTS) $(TOP)/6_mend.odb $(TILE)/6_final.gds
 	@mkdir -p $(dir $(TOP_PICTURE))
-	$(call logged,$(TOP_ENV) FINISH_SOURCE=6_eco.odb PICTURE=$(TOP_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/7_finish.log)
+	$(call logged,$(TOP_ENV) FINISH_SOURCE=6_mend.odb PICTURE=$(TOP_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/7_finish.log)
 	convert $(TOP_PICTURE) -colors 32 PNG8:$(TOP_PICTURE)
 
 $(TOP)/emu_ss.lib $(TOP)/emu.lef &: flow/8_abstract.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_final.odb

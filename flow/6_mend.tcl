@@ -1,0 +1,77 @@
+source flow/common.tcl
+source flow/$::env(DESIGN)/views.tcl
+source flow/eco.tcl
+
+read_db $::env(RESULTS)/6_eco.odb
+file mkdir $::env(RESULTS)/objects
+eco_timing_setup
+
+# extracted timing of the ECO
+extract_copy mend_routed
+report_corner_timing $::env(REPORTS)/6_mend_routed.rpt
+unset_case_analysis [get_ports scan_en]
+set violators [slew_violators]
+puts "mend: [dict size $violators] pins over the slew limit on the ECO's extracted wires"
+
+# slew mend
+# The ECO's driver mode left the tile's test enable net of the queue's clock gate copies at
+# 388.3 ps, with a BUFx6f at the driver for all 64 loads over 50 um of the queue (run
+# tile-eco-7). Here each net over the limit gets the stronger driver and a buffer beside each
+# 20 um square of its loads.
+# A port net gets the free track of the port rule as a hard rule, because the router kept the two
+# AHB nets of the top side by side under the soft rule (run top-eco-5).
+remove_fillers
+set before [placement_snapshot]
+set connections [connection_snapshot]
+global_route -start_incremental
+set rule [port_spacing_rule]
+$rule setHardSpacing 1
+dict for {name limit} $violators {
+  set net [sta::sta_to_db_net [[sta_pin $name] net]]
+  if {[$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] > 0} {
+    $net setNonDefaultRule $rule
+    dict set spaced_nets [$net getName] $net
+  }
+}
+mend_slew split
+set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
+set moved [legalize $before]
+global_route -end_incremental
+set nets [dict merge [changed_nets $before $connections] $spaced_nets]
+puts "mend: [dict size $nets] nets changed, legalization moved $moved instances"
+set drc_report $::env(REPORTS)/6_mend_drc.rpt
+set violations 0
+if {[dict size $nets] > 0} {
+  set violations [route_changes $nets $drc_report]
+} else {
+  file copy -force $::env(REPORTS)/6_eco_drc.rpt $drc_report
+}
+
+place_fillers
+check_placement -verbose
+write_db $::env(RESULTS)/objects/6_mend_unchecked.odb
+check_supply_pins
+write_db $::env(RESULTS)/6_mend.odb
+
+# extracted timing and slew after the mend
+extract_copy mend_final $::env(RESULTS)/6_mend.odb
+report_corner_timing $::env(REPORTS)/6_mend_final.rpt
+unset_case_analysis [get_ports scan_en]
+set slew_left [slew_violators]
+set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
+set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]]
+
+set report [open $::env(REPORTS)/6_mend.rpt w]
+puts $report "slew pins before [dict size $violators]"
+puts $report "nets changed [dict size $nets] moved $moved"
+puts $report "detailed route violations $violations"
+puts $report "slew pins after [dict size $slew_left]"
+dict for {name limit} $slew_left {
+  puts $report "slew pin $name"
+}
+puts $report "hold endpoints under zero $hold_left"
+close $report
+
+if {$violations > 0} {
+  utl::warn FLW 72 "the mend's route left $violations violations, see $drc_report"
+}
