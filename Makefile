@@ -11,7 +11,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 include flow/synth_files.mk
 
-# Each tool writes its whole output to a log, and only the log's tail is shown when it fails.
+# logged tool run
 define logged
 	@mkdir -p $(dir $(2))
 	@echo '$(1)'
@@ -69,14 +69,14 @@ $(TILE)/3_pdn.odb: flow/emu_tile/3_pdn.tcl $(TILE_SCRIPTS) $(TILE)/2_floorplan.o
 $(TILE)/4_1_global_place.odb: flow/emu_tile/4_place.tcl $(TILE_SCRIPTS) $(TILE)/3_pdn.odb
 	$(call logged,$(TILE_ENV) GLOBAL_PLACE_ONLY=1 $(OPENROAD) $<,$(TILE)/logs/4_1_global_place.log)
 
-# The picture needs the GUI's renderer but no display. Its RGBA file is about 500 kB, and a palette of
-# 32 colours brings it under 100 kB.
+# the picture needs the GUI's renderer but no display. its RGBA file is about 500 kB, and a palette
+# of 32 colours brings it under 100 kB
 $(TILE)/4_place.odb: flow/emu_tile/4_place.tcl $(TILE_SCRIPTS) $(TILE)/3_pdn.odb
 	@mkdir -p $(dir $(TILE_PICTURE))
 	$(call logged,$(TILE_ENV) PICTURE=$(TILE_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TILE)/logs/4_place.log)
 	convert $(TILE_PICTURE) -colors 32 PNG8:$(TILE_PICTURE)
 
-# The scan chains are stitched at the start of the tree stage.
+# scan stitching and tree
 $(TILE)/5_cts.odb: flow/emu_tile/5_cts.tcl flow/scan_stitch.tcl flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/4_place.odb $(TILE_SDC)
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/5_cts.log)
 
@@ -86,22 +86,22 @@ $(TILE)/6_1_groute.odb: flow/6_route.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS)
 $(TILE)/6_route.odb: flow/6_route.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_1_groute.odb
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_route.log)
 
-# The ECO stage repairs setup and hold on extracted parasitics and routes the changed nets again.
+# eco on extracted parasitics
 $(TILE)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_route.odb
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_eco.log)
 
-# The mend stage takes the slew that the ECO left on its routed database.
+# slew mend after the ECO
 $(TILE)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_eco.odb
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_mend.log)
 
-# The final stage checks the chains against their report and merges the GDS with klayout.
+# chain check and GDS merge
 $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.v $(TILE)/6_final.spef &: flow/7_finish.tcl flow/emu_tile/views.tcl flow/scan_stitch.tcl \
   flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/6_mend.odb
 	@mkdir -p $(dir $(TILE_ROUTED_PICTURE))
 	$(call logged,$(TILE_ENV) FINISH_SOURCE=6_mend.odb PICTURE=$(TILE_ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TILE)/logs/7_finish.log)
 	convert $(TILE_ROUTED_PICTURE) -colors 32 PNG8:$(TILE_ROUTED_PICTURE)
 
-# The timing views are written one corner a session.
+# abstract, one corner a session
 ABSTRACT_SOURCE ?= $(TILE)/6_final.odb
 TILE_ABSTRACT_SCRIPTS := flow/8_abstract.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS)
 
@@ -145,14 +145,14 @@ $(TOP)/3_pdn.odb: flow/emu/3_pdn.tcl $(TOP_SCRIPTS) $(TOP)/2_floorplan.odb
 $(TOP)/4_place.odb: flow/emu/4_place.tcl $(TOP_SCRIPTS) $(TOP)/3_pdn.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/4_place.log)
 
-# The top's flops are delayed to the tile flops' insertion, which the tile's clock report gives for
-# the database that its views were written from.
+# the top's flops are delayed to the tile flops' insertion, which the tile's clock report gives for
+# the database that its views were written from
 TILE_CLOCK_REPORT ?= $(TILE)/reports/$(basename $(notdir $(ABSTRACT_SOURCE))).rpt
 TOP_ENV := DESIGN=emu RESULTS=$(TOP) REPORTS=$(TOP)/reports SDC=constraints/emu.func.sdc
 TOP_LEVEL_SCRIPTS := flow/emu/views.tcl $(TOP_SCRIPTS)
 TOP_PICTURE := doc/images/emu_routed.png
 
-# The feed points for the drop analysis stand on the top grid's M9 straps, one a bump.
+# drop analysis feed points
 signoff/emu_bumps.toml: flow/emu/bumps.tcl $(TOP)/3_pdn.odb
 	$(call logged,BUMP_SOURCE=$(TOP)/3_pdn.odb BUMP_FILE=$@ $(OPENROAD) flow/emu/bumps.tcl,$(TOP)/logs/bumps.log)
 
@@ -169,7 +169,7 @@ $(TOP)/6_1_groute.odb: flow/6_route.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/5_cts.odb
 $(TOP)/6_route.odb: flow/6_route.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_1_groute.odb
 	$(call logged,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_route.log)
 
-# The ECO's clock step matches the top's flops to the tile insertion again on extracted wires.
+# the ECO's clock step matches the top's flops to the tile insertion again on extracted wires
 $(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb $(TILE_CLOCK_REPORT)
 	$(call logged,$(TOP_ENV) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log)
 
@@ -222,11 +222,11 @@ early-top: $(TOP)/1_synth.v
 	$(call logged,signoff run signoff/emu.toml --early $<,$(TOP)/logs/early.log)
 	@tail -n 1 $(TOP)/logs/early.log
 
-# The stages before global placement stop on an SDC object that matches nothing, an unconstrained
-# endpoint or an open supply pin; the floorplan check judges the macros.
+# the stages before global placement stop on an SDC object that matches nothing, an unconstrained
+# endpoint or an open supply pin, and the floorplan check judges the macros
 ci-tile: check-floorplan test-check-floorplan test-flow-checks early-tile
 
-# Coverage runs beside the mutants, so that CI stays near 20 minutes.
+# coverage runs beside the mutants, so that CI stays near 20 minutes
 ci:
 	tests/run_steps.sh +coverage-top model-test bench-top bench-tile check-reset-x test-check-reset-x ci-tile early-top
 
@@ -255,9 +255,8 @@ include flow/flat/flat.mk
 include flow/handoff/handoff.mk
 
 # sign-off
-# Every level is rebuilt to GDS and judged by the signoff command, the tile first because the top's
-# levels check reads the tile's run. The project's own checks follow, and a failing step does not
-# stop the others.
+# the tile is signed off first, because the top's levels check reads the tile's run. the project's
+# own checks follow, and a failing step does not stop the others
 SIGNOFF_OWN := flat-timing clock-report metrics check-scan-shift-tile check-scan-shift-top check-reset-x
 
 signoff:

@@ -11,20 +11,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 if {$global_only} {
   # global route
-  # The router gives up with GRT-0116 while any edge is still over capacity, so a run that ends
-  # here has no overflow.
-  # With an even reserve the router filled M2 and M3 to half and left M5 and M6 nearly empty, and
-  # long nets on the two lowest layers cost the tile up to 230 ps at SS, so those two layers keep
-  # more of their tracks in reserve.
+  # M2 and M3 keep more of their tracks in reserve. with an even reserve the router filled them to
+  # half and left M5 and M6 nearly empty, and long nets on those two layers cost the tile up to
+  # 230 ps at SS
   set_global_routing_layer_adjustment $signal_layers 0.2
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.4
+  # the router stops with GRT-0116 while any edge is over capacity, so a run that ends here has
+  # no overflow
   global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $::env(REPORTS)/6_1_congestion.rpt
 
-  # Setup is not repaired on these estimates. Each move reroutes its nets, and on the tile a
-  # repair_timing ran for 28 minutes, and a repair_design for over 20, without finishing their
-  # first pass. What routing costs is repaired after detailed routing, on extracted parasitics.
+  # timing on the global route
+  # setup is not repaired on these estimates. every move reroutes its nets, and on the tile
+  # repair_timing ran 28 minutes and repair_design over 20 without finishing a first pass. what
+  # routing costs is repaired after detailed routing, on extracted parasitics
   global_connect
   check_supply_pins
   estimate_parasitics -global_routing
@@ -37,9 +38,9 @@ if {$global_only} {
 }
 
 # clock routing rule
-# Clock wires of double width on M4 and M5 broke the kit's rect-only rule at nearly every joint
-# (3,296 of the 3,371 rect-only markers left on the tile after four passes were on clock nets),
-# so the clock nets keep the double spacing at the default width.
+# clock nets keep the double spacing at the default width. double-width clock wires on M4 and M5
+# broke the kit's rect-only rule at nearly every joint (3,296 of the 3,371 rect-only markers left
+# on the tile after four passes were on clock nets)
 set block [ord::get_db_block]
 create_ndr -name clock_spacing -width {M1:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
 set clock_rule [$block findNonDefaultRule clock_spacing]
@@ -51,15 +52,15 @@ foreach net [$block getNets] {
 }
 
 # detailed route
-# The number of passes can be capped (DROUTE_END_ITER) to get a layout within a time budget.
+# DROUTE_END_ITER caps the passes to get a layout within a time budget
 set drc_report $::env(REPORTS)/6_route_drc.rpt
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
 
-# The routed database is kept before fill, because a failure after two hours of routing must
-# not cost the routing.
+# the routed database is saved before fill, to avoid losing two hours of routing to a later failure
 write_db $::env(RESULTS)/6_route_unfilled.odb
 
+# drc markers
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report r]
@@ -68,11 +69,12 @@ if {[file exists $drc_report]} {
 }
 
 # antennas
-# The kit's technology LEF states no antenna rules, so this check can only come back empty.
+# the kit's technology LEF states no antenna rules, so this check can only come back empty
 check_antennas -report_file $::env(REPORTS)/6_route_antennas.rpt
 
 # fill
-# Every threshold flavour in a row needs fillers of its own flavour (DPL-0050 otherwise).
+# fillers of all three flavours, because a row of one threshold flavour takes only fillers of that
+# flavour (DPL-0050 otherwise)
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach name {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

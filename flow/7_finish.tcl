@@ -13,7 +13,7 @@ set scan_check_only 1
 source flow/scan_stitch.tcl
 
 # final views
-# The database and the DEF are written before extraction, which drops the router's patches.
+# the database and the DEF are written before extraction, which drops the router's patches
 set final $::env(RESULTS)/6_final
 write_db $final.odb
 write_def $final.def
@@ -28,8 +28,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $final.v
 
 # gds
-# The kit ships GDS for its standard cells only. The fakeram macros stay empty cells of their own
-# name, which the merge is told to accept, so drc and lvs see them as black boxes.
+# the kit ships GDS for its standard cells only. the fakeram macros stay empty cells of their own
+# name, which the merge is told to accept (GDS_ALLOW_EMPTY), and DRC and LVS see them as black boxes
 set objects $::env(RESULTS)/objects
 file mkdir $objects
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
@@ -60,8 +60,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final.spef
 
-# The kit has one set of extraction rules, and the SPEF is read for each corner because read once
-# it annotates the first corner only.
+# the kit has one set of extraction rules. the SPEF is read for each corner, because read once it
+# annotates the first corner only
 foreach corner [sta::scenes] {
   read_spef -corner $corner $final.spef
 }

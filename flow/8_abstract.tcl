@@ -5,8 +5,8 @@ set design $::env(DESIGN)
 read_db $::env(ABSTRACT_SOURCE)
 set_level_rc
 
-# A source with a clock tree is timed with propagated clocks, so that the views carry the tile's own
-# insertion delay. The clock port then drives buffers only.
+# a source with a clock tree, whose clock port drives buffers only, is timed with propagated
+# clocks, so that the views carry the tile's own insertion delay
 set ::clock_tree_built 1
 foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
   if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -14,12 +14,13 @@ foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
   }
 }
 
-# write_timing_model counts an input's driving cell into every arc of that port, clock included, so the
-# constraints are read with set_driving_cell left out.
+# the constraints are read with set_driving_cell left out, because write_timing_model counts an
+# input's driving cell into every arc of that port, the clock's included
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints $::env(SDC)
 
+# parasitics
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -39,13 +40,15 @@ if {$routed} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# timing view
 set corner $::env(CORNERS)
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
   $::env(RESULTS)/${design}_$corner.lib
 
-# The obstructions cover the whole outline on every routing layer up to the highest one that holds
-# any of the level's shapes. The writer's own obstructions follow the placed cells and wires, so
-# each ECO of the tile changed the abstract that the top had been built with (run signoff-top-6).
+# abstract
+# the obstructions cover the whole outline on every routing layer up to the highest one that holds
+# any of the level's shapes. the writer's own obstructions follow the placed cells and wires, and
+# each ECO of the tile changed the abstract that the top had been built with (run signoff-top-6)
 if {$corner eq "ss"} {
   set lef $::env(RESULTS)/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef

@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 }
 
 # macros
-# A macro pin is on track when its centre lies on a track of its own layer, across the layer's direction.
+# a macro pin is on track when its centre lies on a track of its layer, across the layer's direction
 set grid [$tech getManufacturingGrid]
 foreach inst $macros {
   set name [$inst getName]
@@ -118,8 +118,8 @@ if {$design eq "emu_tile"} {
     }
     set core_area [area_of $core]
     set utilization [expr {($synth_area + $macro_area) / $core_area}]
-    # The outline is frozen, so an RTL change after the freeze moves the utilization, and only a
-    # core fuller than the target fails.
+    # only a core fuller than the target fails, because with the outline frozen an RTL change moves
+    # the utilization
     judge [expr {$utilization <= $target_utilization + $utilization_tolerance}] utilization \
       [format "%.1f%% (synthesized cells %.1f um2 and macros %.1f um2 over %.1f um2 of core)" \
          [expr {100 * $utilization}] $synth_area $macro_area $core_area]
@@ -144,7 +144,8 @@ if {$design eq "emu_tile"} {
   judge [expr {[llength $macros] == 5}] macro_count "[llength $macros] SRAMs, 5 expected"
 
   # keep-outs
-  # With no row inside a keep-out, legalization moves out any cell that global placement left over it.
+  # a keep-out must hold no row, so that legalization moves out any cell that global placement left
+  # over it
   set keepout [ord::microns_to_dbu $macro_keepout]
   foreach inst $macros {
     set box [$inst getBBox]
@@ -221,7 +222,7 @@ if {$design eq "emu_tile"} {
          [microns $closest] $pin_spacing_tracks [microns [expr {$pin_spacing_tracks * $pitch}]]]
   }
 
-  # Each interface must lie wholly east of the one before it.
+  # interface order, west to east
   set previous ""
   foreach group {scan_* edge_* fill_* cfg_* core_clk rst_n result_*} {
     set xs {}
@@ -248,7 +249,6 @@ if {$design eq "emu_tile"} {
     routing_layers_setting "signals route up to $signal_layers_top and clocks up to $clock_layers_top"
 } else {
   # tile rows
-  # Tiles 0 to 3 are the north row and face the spine as drawn; tiles 4 to 7 are mirrored about x.
   set rows {north {} south {}}
   foreach inst $macros {
     if {![regexp {(\d+)$} [$inst getName] -> index]} {

@@ -12,8 +12,8 @@ proc read_kit_lefs {} {
   read_lef $platform_dir/lef/fakeram7_128x64.lef
 }
 
-# A session that writes a timing view sets CORNERS to one corner, because with both loaded the
-# fast view takes the slow clock-to-output.
+# a session that writes a timing view must set CORNERS to one corner, because with both loaded
+# the fast view takes the slow clock-to-output
 proc read_kit_liberty {} {
   global platform_dir
   set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
@@ -34,8 +34,8 @@ proc read_kit_liberty {} {
 
 source $platform_dir/liberty_suppressions.tcl
 
-# The FF and SS views of a few RVT XOR, XNOR and half-adder cells disagree on their arc types.
-# The flow never uses RVT logic cells, so the warning is muted.
+# STA-1111 is muted. the FF and SS views of a few RVT XOR, XNOR and half-adder cells disagree on
+# their arc types, and the flow uses no RVT logic cells
 suppress_message STA 1111
 
 proc make_kit_tracks {} {
@@ -43,15 +43,14 @@ proc make_kit_tracks {} {
   source $platform_dir/openRoad/make_tracks.tcl
 }
 
-# The platform estimates clock wires at 51 ohm/um; the trees run on M5, which has 19.
+# clock wires are estimated on M5, where the trees run (19 ohm/um against the platform's 51)
 proc set_kit_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
 
-# Cells are barred by family and by threshold voltage; flavours lists the thresholds that are allowed
-# (L, R, SL).
+# dont-use by family and threshold
 proc kit_dont_use {flavours} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_*]
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
@@ -77,7 +76,7 @@ proc report_corner_timing {file} {
   puts [join $lines \n]
 }
 
-# An SDC object that matches nothing is only a warning in OpenSTA; here it stops the run.
+# an SDC object that matches nothing stops the run here, where OpenSTA only warns
 proc read_constraints {file} {
   utl::teeStringBegin
   read_sdc $file
@@ -97,7 +96,7 @@ proc check_unconstrained {} {
   }
 }
 
-# The grid's own check wants cells on their rows, so it is left out while placement is not legal.
+# check_power_grid is left out while placement is not legal, because it wants cells on their rows
 proc check_supply_pins {{legal 1}} {
   set open 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -4,8 +4,8 @@ TILE_FINAL_ODB ?= build/emu_tile/6_final.odb
 TOP_FINAL_ODB ?= build/emu/6_final.odb
 METRICS := build/metrics
 
-# The databases are not prerequisites, so that a stale stage is measured as it stands rather than
-# rerun. The check itself fails on a missing database.
+# the databases are not prerequisites, so that a stale stage is measured as it stands rather than
+# rerun. the check itself fails on a missing database
 metrics:
 	$(call logged,TILE_FINAL_ODB=$(TILE_FINAL_ODB) TOP_FINAL_ODB=$(TOP_FINAL_ODB) METRICS_REPORT=$(METRICS)/metrics.rpt $(OPENROAD) flow/metrics/metrics.tcl,$(METRICS)/metrics.log)
 	@grep -E "^(pass|fail|note) " $(METRICS)/metrics.log

@@ -17,7 +17,7 @@ proc scan_is_flop {inst} {
   string match SDFH* [[$inst getMaster] getName]
 }
 
-# Buffers, inverters and clock gates are walked back to the port that clocks the flop.
+# clock port behind a flop
 proc scan_clock_port {flop} {
   global scan_clock_of_net
   set net [[$flop findITerm CLK] getNet]
@@ -46,8 +46,8 @@ proc scan_clock_port {flop} {
   utl::error FLW 40 "no clock port found behind [$flop getName]"
 }
 
-# A chain is traced back from its output port, so that hold buffers on a branch towards SI do
-# not hide the next flop. Each flop and each inverter turns the shifted bit over.
+# a chain is traced back from its output port, so that hold buffers on a branch towards SI do not
+# hide the next flop. every flop and every inverter turns the shifted bit over
 proc scan_trace {scan_in scan_out} {
   global scan_block
   set flops {}
@@ -114,7 +114,7 @@ proc scan_report_lines {} {
   return $lines
 }
 
-# A finished database is traced again and held to the report written at stitching.
+# check against the stitching report
 if {$scan_check_only} {
   set report [open $scan_report r]
   set stitched [split [string trim [read $report]] \n]
@@ -132,8 +132,8 @@ if {$scan_check_only} {
 }
 
 # scan flops by clock
-# Only flops whose SI still sits on its own tie cell are taken. The reset synchronizer and the port
-# gating flops were never swapped, and are refused here too in case they were.
+# only flops whose SI is still on its tie cell are taken. the reset synchronizer and the port gating
+# flops are not swapped, and are refused here too in case they were
 set domain_flops [dict create]
 set scan_ties {}
 foreach inst [$scan_block getInsts] {
@@ -151,10 +151,10 @@ foreach inst [$scan_block getInsts] {
 }
 
 # location order
-# Flops on one clock net before the tree (the clock root or one clock gate) are kept together, so
-# that neighbours in a chain share most of their clock path and the hold check between them keeps
-# its pessimism removal. The groups, and the flops in each group, are walked up and down in vertical
-# strips from west to east, and the walk is shared out in equal runs among the clock's chains.
+# flops on one clock net before the tree (the clock root or one clock gate) are kept together, so
+# that chain neighbours share most of their clock path and the hold check between them keeps its
+# pessimism removal. the groups, and the flops in each group, are walked up and down in vertical
+# strips from west to east, and the walk is shared out in equal runs among the clock's chains
 set scan_strip_width 2.0
 set scan_group_strip_width 20.0
 
@@ -237,8 +237,8 @@ foreach chain $scan_chains {
   incr index
 }
 
-# A chain that ends on a synchronizer's first stage would put a metastable flop on an output, so
-# such a flop is moved ahead of the last ordinary flop.
+# a synchronizer's first stage is moved ahead of the last ordinary flop, because at the end of a
+# chain it would put a metastable flop on an output
 dict for {index run} $chain_flops {
   set last [llength $run]
   while {[incr last -1] >= 0 && [string match *sync_stage1* [[lindex $run $last] getName]]} {}
@@ -300,7 +300,7 @@ dict for {index run} $chain_flops {
     set net [scan_output_net $flop]
   }
 
-  # The RTL ties each scan output low, and that tie cell goes.
+  # RTL scan output tie removed
   set out_net [$out_port getNet]
   set tie [scan_driver $out_net]
   if {$tie ne "NULL"} {

@@ -29,9 +29,9 @@ set west_strip 10.0
 set east_strip 10.0
 set row_height 0.27
 
-# Tile origins step in multiples of 0.432 um, a whole number of sites (0.054) and of M3
-# and M5 tracks (0.036, 0.048), so that the tile pins land on the top's tracks. The core
-# margin of 2.16 um is a whole number of these steps and of rows.
+# tile origins step in multiples of 0.432 um, a whole number of sites (0.054) and of M3 and M5
+# tracks (0.036, 0.048), so that the tile pins land on the top's tracks. the core margin of
+# 2.16 um is a whole number of these steps and of rows
 set tile_grid 0.432
 set core_margin 2.16
 
@@ -60,8 +60,7 @@ for {set column 0} {$column < $columns} {incr column} {
   set column_x($column) [expr {[snap $west_strip $tile_grid] + $column * $column_pitch}]
 }
 
-# North tiles stay R0 and south tiles are mirrored (MX), so that the pins on every tile's
-# own south edge face the spine.
+# the south tiles are mirrored (MX), so that the pins on every tile's own south edge face the spine
 set tiles {}
 foreach cell [get_cells -filter "ref_name == emu_tile"] {
   lappend tiles [get_full_name $cell]
@@ -78,9 +77,9 @@ foreach tile [lsort -dictionary $tiles] {
 }
 
 # keep-outs
-# Each tile row is kept free from its first tile to its last, channels included, and one
-# halo beyond the tiles into the spine and the strips. Rows are cut away there as well, so
-# that taps and rails stay in the spine and the strips.
+# each tile row is kept free from its first tile to its last, channels included, and one halo
+# beyond the tiles into the spine and the strips. rows are cut away there as well, so that taps
+# and rails stay in the spine and the strips
 set halo 1.08
 set row_band_west [expr {$column_x(0) - $halo}]
 set row_band_east [expr {$column_x([expr {$columns - 1}]) + $tile_width + $halo}]
@@ -123,9 +122,9 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set centre_channel_west [expr {$column_x(1) + $tile_width}]
 set centre_channel_east $column_x(2)
 
-# The core clock enters the west edge beside the southwest corner, where the clock generator
-# sits. On the lowest M6 track the router found no path from the pin into the core (DRT-0255),
-# so the pin stands about 1 um up, below the core and clear of the grid's straps.
+# core_clk enters the west edge beside the southwest corner, where the clock generator sits. the
+# pin stands about 1 um up, below the core and clear of the grid's straps, because on the lowest
+# M6 track the router found no path from the pin into the core (DRT-0255)
 place_pin -pin_name core_clk -layer M6 -location {0 1.2} -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer M6 -location {0 1.456} -force_to_die_boundary
 

@@ -9,17 +9,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir build/emu/reports
 
 # port buffers
-# The func constraints hold scan_en at 0, which hides its 12,700 loads from port buffering
-# and from repair, so the case is lifted for those two steps only.
+# the case on scan_en is lifted for port buffering and repair only. the func constraints hold it
+# at 0, which hides its 12,700 loads from both
 remove_buffers
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set_case_analysis 0 [get_ports scan_en]
 
 # global placement
-
-# The placer's own congestion estimate counts every tile as overflowed and only loops, so
-# placement is timing-driven alone. A trial global route of the placed top had no overflow.
+# timing-driven alone, because the placer's own congestion estimate counts every tile as
+# overflowed and only loops. a trial global route of the placed top had no overflow
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 report_corner_timing build/emu/reports/4_1_global_place.rpt
@@ -32,8 +31,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Setup is repaired with SLVT allowed for the first time. Hold waits for the clock tree,
-# because the tiles' clock pins and the top's registers are still ideal.
+# setup repair
+# SLVT is allowed here for the first time. hold waits for the clock tree, because the tiles' clock
+# pins and the top's registers are still ideal
 estimate_parasitics -placement
 kit_dont_use {L SL}
 repair_timing -setup -repair_tns 100
@@ -50,7 +50,7 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack > b
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/emu/reports/4_place_electrical.rpt
 
 # area by region
-# The strips end where the tile row blockages begin; everything between them is spine.
+# the strips end where the tile row blockages begin, and everything between them is spine
 set block [ord::get_db_block]
 set blockage_edges {}
 foreach blockage [$block getBlockages] {
@@ -108,6 +108,6 @@ puts [join $lines \n]
 write_db build/emu/4_place.odb
 
 # picture
-# Cells narrower than a pixel are drawn only as highlights, and highlights need a GUI
-# session, so the picture is saved from one of its own.
+# saved from a GUI session of its own, because cells narrower than a pixel are drawn only as
+# highlights and highlights need the GUI
 exec env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads 1 flow/emu/place_image.tcl >@ stdout 2>@ stderr

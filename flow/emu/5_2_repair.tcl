@@ -1,8 +1,8 @@
 source flow/emu/setup.tcl
 
-# Port budgets count from a register chosen near the mean clock arrival when the constraints are
-# read, and OpenSTA cannot move a reference pin once it is set. The branch delays move the mean,
-# so the constraints are read in a session of their own after them.
+# the constraints are read in a session of their own after the branch delays. port budgets count
+# from a register chosen near the mean clock arrival when the constraints are read, the branch
+# delays move the mean, and OpenSTA cannot move a reference pin once it is set
 read_db build/emu/5_1_tree.odb
 set_top_rc
 kit_dont_use {L}
@@ -17,7 +17,7 @@ kit_dont_use {L SL}
 repair_timing -setup -repair_tns 100
 kit_dont_use {L}
 
-# Hold is repaired in func and then with scan_en at 1, as the tile does.
+# hold repair, func then shift
 set hold_margin 10
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin
@@ -41,14 +41,14 @@ estimate_parasitics -placement
 create_ndr -name clock_double -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
 assign_ndr -ndr clock_double -all_clocks
 
-# The router found no path of double width from the corner port to the first trunk repeater
-# (DRT-0255), so the few microns of net at the port keep the default rule.
+# the few microns of core_clk at the port keep the default rule, because the router found no path
+# of double width from the corner port to the first trunk repeater (DRT-0255)
 [[ord::get_db_block] findNet core_clk] setNonDefaultRule NULL
 
 # trunk routing rule
-# The trunk and the H-tree run on 0.16 um wires on M6 and M7, the kit's next width after the
-# minimum, with a fifth of the minimum wire's resistance. At the minimum width their wires cost
-# 12 to 23 ps a segment at SS (run top-eco-1). Double width is not in the kit's width table.
+# the trunk and the H-tree run on 0.16 um wires on M6 and M7, the kit's next width after the
+# minimum, with a fifth of the minimum wire's resistance. at the minimum width their wires cost
+# 12 to 23 ps a segment at SS (run top-eco-1). double width is not in the kit's width table
 create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 0.16 M8:M9 *1} -spacing {M1:M3 *1 M4:M5 *2 M6:M7 0.072 M8:M9 *1}
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 foreach net [[ord::get_db_block] getNets] {

@@ -5,9 +5,8 @@ set_top_rc
 kit_dont_use {L}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# scan chains
-# The tile chains pass through the top from port to tile pin. The top's own flops form two chains
-# on the core clock and one on the fabric clock.
+# scan chains of the top's own flops
+# the tile chains pass through the top from port to tile pin
 set scan_chains {
   {scan_in[16] scan_out[16] core_clk}
   {scan_in[17] scan_out[17] core_clk}
@@ -16,8 +15,9 @@ set scan_chains {
 set scan_report build/emu/reports/scan_chains.txt
 source flow/scan_stitch.tcl
 
-# The chains leave the flops where placement put them, so a chain's end can lie a die's width
-# from its scan output, and those long nets are buffered before the tree.
+# scan net repair
+# the chains leave the flops where placement put them, so a chain's end can lie a die's width from
+# its scan output. those long nets are buffered before the tree
 read_constraints constraints/emu.func.sdc
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
@@ -47,8 +47,8 @@ proc clock_buffer {name master x y input} {
 }
 
 # tile columns
-# Each column's tap sits halfway between its two tile clock pins, which face each other across
-# the spine, so that both pins hang on equal wires.
+# each column's tap sits halfway between its two tile clock pins, which face each other across the
+# spine, so that both pins hang on equal wires
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -84,8 +84,8 @@ proc column_of {x} {
 }
 
 # sinks by column
-# The tile clock pins come off the port net, and every other sink of the core clock is sorted by
-# column: clock gates onto a column clock net, flops onto a column register net.
+# the tile clock pins come off the port net. every other sink of the core clock is sorted by column,
+# the clock gates onto a column clock net and the flops onto a column register net
 set clock_net [[$block findBTerm core_clk] getNet]
 foreach tile $tiles {
   [$tile findITerm core_clk] disconnect
@@ -104,15 +104,14 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # trunk
-# The trunk climbs the west strip from the corner port to the spine and runs east along the
-# spine to the root of the H-tree, with a repeater at most every trunk_step. Each repeater costs
-# about 32 ps at SS. The trunk and H-tree nets route on 0.16 um wires on M6 and M7 (see the trunk
-# routing rule in the repair stage), which cost about a third of the minimum wire's 0.15 to 0.2 ps
-# a um (run top-eco-1), so the repeaters stand far apart.
+# the trunk climbs the west strip from the corner port to the spine and runs east along the spine
+# to the root of the H-tree, with a repeater (about 32 ps at SS) at most every trunk_step. the trunk
+# and H-tree nets take the repair stage's trunk rule of 0.16 um wires on M6 and M7, at about a third
+# of the minimum wire's 0.15 to 0.2 ps a um (run top-eco-1), so the repeaters stand far apart
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_step 230.0
 set core [$block getCoreArea]
-# The first repeater keeps clear of the straps along the core's west edge.
+# the first repeater keeps clear of the straps along the core's west edge
 set trunk_x [expr {[ord::dbu_to_microns [$core xMin]] + 3.0}]
 set trunk_y [expr {[ord::dbu_to_microns [$core yMin]] + 1.0}]
 set branch_west [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2}]
@@ -136,9 +135,9 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
 }
 
 # h-tree
-# Each half of the H-tree gets a repeater halfway to its branch, so that both halves are built
-# alike. Left to itself, the net repair buffered the two long halves differently, and the west
-# columns were clocked 48 ps after the east ones.
+# each half of the H-tree gets a repeater halfway to its branch, so that both halves are built
+# alike. left to itself, the net repair buffered the two long halves differently, and the west
+# columns were clocked 48 ps after the east ones
 set taps {}
 foreach {branch pair} [list clock_branch_west {0 1} clock_branch_east {2 3}] {
   set branch_x [expr {([lindex $column_xs [lindex $pair 0]] + [lindex $column_xs [lindex $pair 1]]) / 2}]
@@ -151,11 +150,11 @@ foreach {branch pair} [list clock_branch_west {0 1} clock_branch_east {2 3}] {
 }
 
 # column branches
-# Each tap drives its column's two tile pins. The column's top flops lie behind a tree of their
-# own of four to five levels, deeper than a tap, so their roots for the clock gates and for the
-# flops hang one level higher, on the branch net beside the tap.
-# The tree builder skips a listed net whose driver is one of its own buffers, so the column roots
-# are of a size that it does not use.
+# each tap drives its column's two tile pins. the column's top flops lie behind a tree of their own
+# of four to five levels, deeper than a tap, so their roots for the clock gates and for the flops
+# hang one level higher, on the branch net beside the tap.
+# the column roots are of a size that the tree builder does not use, because it skips a listed net
+# whose driver is one of its own buffers
 set column_root_buffer BUFx16f_ASAP7_75t_SL
 set tree_nets {}
 foreach {column tap branch_net} $taps {
@@ -174,9 +173,10 @@ foreach {column tap branch_net} $taps {
   lappend tree_nets $gate_net $register_net
 }
 
-# Each clock gate's own net gets a tree, because a net behind a gate is built only when listed.
-# The tree builder cannot find a listed net whose name holds escaped brackets, so the gated nets
-# are renamed.
+# gated nets
+# every gated net is listed, because the tree builder builds a net behind a gate only when it is
+# listed. the nets are renamed, because it cannot find a listed net whose name holds escaped
+# brackets
 set gate_groups [dict create]
 set gate_index 0
 foreach inst [$block getInsts] {
@@ -215,9 +215,9 @@ read_constraints constraints/emu.func.sdc
 estimate_parasitics -placement
 
 # branch delays
-# The top's flops must be clocked with the tile flops, which lie behind the tile's own tree. Each
+# the top's flops must be clocked with the tile flops, which lie behind the tile's own tree. each
 # group of top flops (a column's ungated flops, or one clock gate's flops) is delayed to the
-# arrival at its column's tile pins plus the middle of the tile's own insertion range at SS.
+# arrival at its column's tile pins plus the middle of the tile's own insertion range at SS
 set tile_report [expr {[info exists ::env(TILE_CLOCK_REPORT)] ? $::env(TILE_CLOCK_REPORT) : "build/emu_tile/reports/6_final.rpt"}]
 set tile_earliest ""
 set tile_latest ""

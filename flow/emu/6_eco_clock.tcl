@@ -1,9 +1,8 @@
 # branch delays on extracted wires
-# The tree stage delays the top's flops on estimated wires and to the tile insertion that the tile
-# report gave then, and routed they came 47 ps after the tile flops (run flat-2). Here each group
-# of top flops is brought again to its column's tile pins plus the middle of the tile's insertion
-# range at SS, by taking out or adding delay buffers in front of its root. Arrivals are read
-# without derate, as the flat clock check judges them.
+# the tree stage delays the top's flops on estimated wires and to the tile insertion that the tile
+# report gave then, and routed they came 47 ps after the tile flops (run flat-2). each group of top
+# flops is brought again to its column's tile pins plus the middle of the tile's insertion range
+# at SS, by taking out or adding delay buffers in front of its root
 set tile_report [expr {[info exists ::env(TILE_CLOCK_REPORT)] ? $::env(TILE_CLOCK_REPORT) : "build/emu_tile/reports/6_final.rpt"}]
 set tile_times {}
 set report [open $tile_report r]
@@ -18,6 +17,7 @@ if {[llength $tile_times] == 0} {
 }
 set tile_middle [expr {([tcl::mathfunc::min {*}$tile_times] + [tcl::mathfunc::max {*}$tile_times]) / 2}]
 
+# arrivals are read without derate, as the flat clock check judges them
 foreach side {early late} {
   set_timing_derate -$side -cell_delay 1.0
   set_timing_derate -$side -net_delay 1.0
@@ -116,8 +116,8 @@ set trim_buffer BUFx2_ASAP7_75t_L
 set trim_count 0
 set removed 0
 
-# Moves a pin's arrival by about shift ps: a late pin loses buffers of its chain, nearest first,
-# and an early one gets new buffers of the chain's mean delay.
+# moves a pin's arrival by about shift ps. a late pin loses buffers of its chain, nearest first,
+# and an early one gets new buffers of the chain's mean delay
 proc shift_pin {pin shift chain} {
   global trim_buffer trim_count removed
   set units [dict values $chain]
@@ -151,8 +151,7 @@ proc shift_pin {pin shift chain} {
   return $moved
 }
 
-# Every group and chain is measured before the first change, since a change takes the parasitics
-# of its nets.
+# tile columns
 set block [ord::get_db_block]
 set pin_xs {}
 set tile_pins {}
@@ -169,6 +168,9 @@ foreach x $pin_xs pin $tile_pins {
   dict lappend columns [lsearch -exact $column_xs $x] $pin
 }
 
+# measurement
+# every group and chain is measured before the first change, since a change takes the parasitics
+# of its nets
 set plan {}
 dict for {column pins} $columns {
   set target [expr {[mean_ss_arrival $pins] + $tile_middle}]
@@ -196,6 +198,7 @@ dict for {column pins} $columns {
   }
 }
 
+# dry run
 if {[info exists ::env(CLOCK_TRIM_DRY)]} {
   foreach {pin shift chain column target} $plan {
     puts [format "plan column %d target %.1f %s shift %.1f chain %s" $column $target $pin $shift [dict values $chain]]
@@ -203,6 +206,7 @@ if {[info exists ::env(CLOCK_TRIM_DRY)]} {
   return
 }
 
+# delay changes
 set lines [list [format "tile insertion middle at ss %.1f ps" $tile_middle]]
 foreach {pin shift chain column target} $plan {
   set moved [shift_pin $pin $shift $chain]
@@ -216,6 +220,6 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
-# The constraints are read again for their derates, and for port budgets that count from the port
-# registers' new mean arrival.
+# the constraints are read again for their derates, and for port budgets that count from the port
+# registers' new mean arrival
 read_constraints $::env(SDC)

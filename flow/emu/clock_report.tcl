@@ -1,6 +1,5 @@
-# Late rising arrivals are read one corner at a time, at the tile clock pins and at the top's own
-# flops, so the figures carry no derate spread. Flat insertion to the tile flops needs the tile's
-# own tree and is reported by the flat clock check.
+# late rising arrivals are read one corner at a time, so the figures carry no derate spread. flat
+# insertion to the tile flops needs the tile's own tree and is reported by the flat clock check
 proc corner_arrivals {pin} {
   set arrivals [dict create]
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -17,6 +16,7 @@ proc position_of {tile} {
   expr {$index < 4 ? "N$index" : "S[expr {$index - 4}]"}
 }
 
+# tile clock pins
 set lines {}
 set tile_pins {}
 foreach cell [get_cells -filter "ref_name == emu_tile"] {
@@ -28,6 +28,7 @@ foreach tile [lsort -dictionary $tile_pins] {
   }
 }
 
+# top flops
 foreach clock {core_clk fabric_clk} {
   set spans [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {

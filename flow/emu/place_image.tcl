@@ -5,8 +5,8 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Standard cells are drawn as highlights, because at this width they are smaller than a
-# pixel and the viewer would leave them out.
+# standard cells are drawn as highlights, because at this width they are smaller than a pixel
+# and the viewer would leave them out
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue

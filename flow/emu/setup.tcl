@@ -5,8 +5,8 @@ foreach corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
   read_liberty -corner $corner build/emu_tile/emu_tile_$corner.lib
 }
 
-# The platform leaves M8 and M9 without resistance, which stops the drop analysis (PSM-0021)
-# once the top grid has straps there. They take the extraction rules' values.
+# M8 and M9 take the extraction rules' resistance. the platform leaves them without one, which
+# stops the drop analysis (PSM-0021) once the top grid has straps there
 proc set_top_rc {} {
   set_kit_rc
   set_layer_rc -layer M8 -resistance 8.4e-3

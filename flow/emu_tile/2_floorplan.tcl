@@ -22,8 +22,9 @@ proc cell_area {} {
   return $area
 }
 
-# The core is sized for the synthesized cells and the SRAMs together, so the scan flops' extra area
-# comes on top of the starting utilization.
+# synthesized area
+# the core is sized for the synthesized cells and the SRAMs together, so the scan flops' extra
+# area comes on top of the starting utilization
 set block [ord::get_db_block]
 set synth_area [cell_area]
 odb::dbDoubleProperty_create $block synth_cell_area $synth_area
@@ -38,8 +39,9 @@ proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-6) * $grid}
 }
 
-# macro columns, listed from north to south
-# The weight SRAM is read in every array cycle, so it takes the middle of the west column, nearest the array.
+# macro columns, north to south
+# the weight SRAM is read in every array cycle, so it takes the middle of the west column, nearest
+# the array
 set west_column [list [macro_by_name *u_feature_0_high*u_macro] [macro_by_name *u_weight*u_macro] \
                    [macro_by_name *u_feature_0_low*u_macro]]
 set east_column [list [macro_by_name *u_feature_1_high*u_macro] [macro_by_name *u_feature_1_low*u_macro]]
@@ -59,9 +61,9 @@ foreach inst $west_column {
 }
 
 # core and die
-# The outline was frozen at RTL freeze, when the core held the synthesized cells and the SRAMs at the
-# starting utilization. It stays fixed, so an RTL change moves the utilization and never the outline
-# that the top is planned against.
+# the outline was frozen at RTL freeze, when the core held the synthesized cells and the SRAMs at
+# the starting utilization. it stays fixed, so an RTL change moves the utilization and not the
+# outline that the top is planned against
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {$die_width - 2 * $core_margin}]
@@ -81,9 +83,10 @@ initialize_floorplan -site asap7sc7p5t \
 make_kit_tracks
 
 # macros
-# The fakeram pins all lie on the macro's own west edge, on M4. The west column is mirrored so that
-# they face the centre, and every macro sits on a multiple of the M4 pitch so that they land on tracks.
-# Both columns hang from the core's north edge, which leaves the south corners beside the pins to logic.
+# the fakeram pins all lie on the macro's own west edge, on M4. the west column is mirrored so that
+# they face the centre, and every macro sits on a multiple of the M4 pitch so that they land on
+# tracks. both columns hang from the core's north edge, which leaves the south corners beside the
+# pins to logic
 set macro_pitch 0.048
 set y $core_top
 foreach inst $west_column {
@@ -138,8 +141,8 @@ proc bits {args} {
   return $pins
 }
 
-# Pins alternate between the two layers at an even step, so that each layer holds a pin every
-# second step and the section keeps its order from west to east.
+# pins alternate between the two layers at an even step, so that each layer holds a pin every
+# second step and the section keeps its order from west to east
 proc place_pin_section {pins left right} {
   global pin_layers
   set step [expr {($right - $left) / [llength $pins]}]

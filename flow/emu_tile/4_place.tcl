@@ -10,16 +10,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 # port buffers
-# Every port is registered, but sign-off still wants a buffer on each port that switches. The func
-# constraints hold scan_en at 0, which hides it from port buffering and from repair, so its case is
-# lifted for those two steps only.
+# every port is registered, but sign-off still wants a buffer on each port that switches. the case
+# on scan_en is lifted for port buffering and repair only, because the func constraints hold it
+# at 0, which hides it from both
 remove_buffers
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set_case_analysis 0 [get_ports scan_en]
 
-# The target density is set five points above the cells' share of the rows; the placer would
-# otherwise raise a lower target itself.
+# placement density
+# the target is set five points above the cells' share of the rows, because the placer would
+# otherwise raise a lower target itself
 set block [ord::get_db_block]
 set row_area 0.0
 foreach row [$block getRows] {
@@ -56,8 +57,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Setup is repaired here at the slow corner, with SLVT allowed for the first time. Hold waits for the
-# clock tree, because ideal clocks show neither the skew nor the SRAM clock arrival.
+# setup repair
+# at the slow corner, with SLVT allowed for the first time. hold waits for the clock tree, because
+# ideal clocks show neither the skew nor the SRAM clock arrival
 estimate_parasitics -placement
 kit_dont_use {L SL}
 repair_timing -setup -repair_tns 100
@@ -78,6 +80,7 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capa
 report_checks -path_delay min -scenes ff -group_path_count 20 > $::env(REPORTS)/4_place_hold_paths.rpt
 report_design_area
 
+# slvt share
 set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {

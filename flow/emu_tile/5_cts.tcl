@@ -8,9 +8,9 @@ kit_dont_use {L}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # scan chains
-# The chains are stitched on the legal placement, so that the order by location is final. This is
-# done before the constraints are read, because every edit to a timed netlist costs an update of
-# the timing graph.
+# the chains are stitched on the legal placement, so that the order by location is final, and
+# before the constraints are read, because every edit to a timed netlist costs an update of the
+# timing graph
 set scan_chains {
   {scan_in[0] scan_out[0] core_clk}
   {scan_in[1] scan_out[1] core_clk}
@@ -23,11 +23,11 @@ detailed_placement
 check_placement -verbose
 
 # clock tree
-# The tree is built here as a fixed structure rather than by the tree builder, which puts the clock
-# gates three levels down and then pads the ungated flops with a chain of delay buffers to meet them
-# (runs tile-cts-2, tile-eco-2). From the pin every sink sits five cells down: a root, four middle
-# buffers, the gate drivers, then the clock gates or, for the ungated flops and the SRAMs, a
-# register root in their place, and last a leaf buffer beside each compact group of sinks.
+# the tree is built here as a fixed structure rather than by the tree builder, which puts the clock
+# gates three levels down and then pads the ungated flops with a chain of delay buffers to meet
+# them (runs tile-cts-2, tile-eco-2). every sink sits five cells below the pin: a root, four middle
+# buffers, the gate drivers, the clock gates (or a register root in their place for the ungated
+# flops and the SRAMs), and a leaf buffer beside each compact group of sinks
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 set tree_buffer_master BUFx24_ASAP7_75t_SL
@@ -69,7 +69,7 @@ proc tree_buffer {master x y} {
   return $buffer
 }
 
-# Sinks are split in halves across the longer side of their box until a group is small and compact.
+# sinks are split in halves across the longer side of their box until a group is small and compact
 proc groups_of {iterms limits} {
   lassign $limits most span
   set xs {}
@@ -148,9 +148,9 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # clock gates
-# A gate whose flops spread over much of the tile is cloned, one copy for each compact group of its
-# flops, so that no gate drives a long wire. The copies share the enable and the test enable. Each
-# gate is sized for the leaves it drives.
+# a gate whose flops spread over much of the tile is cloned, one copy for each compact group of its
+# flops, so that no gate drives a long wire. the copies share the enable and the test enable, and
+# each gate is sized for the leaves it drives
 set gate_inputs {}
 set copies 0
 foreach gate $gates {
@@ -187,8 +187,8 @@ foreach gate $gates {
 }
 
 # register roots
-# The ungated flops get a buffer in the clock gates' place. Each SRAM gets a register root and a
-# leaf buffer of its own beside its clock pin, because the pin alone loads 25 fF.
+# the ungated flops get a buffer in the clock gates' place. each SRAM gets a register root and a
+# leaf buffer of its own beside its clock pin, because the pin alone loads 25 fF
 set register_roots 0
 foreach group [groups_of $registers $gate_limits] {
   lassign [mean_xy $group] x y
@@ -222,11 +222,11 @@ puts [format "clock tree: %d buffers, %d gate drivers, %d gate copies, %d regist
 detailed_placement
 
 # driver balance
-# The gate drivers differ in the wire above and below them, so the flops under some are clocked
-# well ahead of the rest. Such a driver is made one size smaller at a time, which delays all its
-# flops alike, until their mean is within balance_tolerance of the latest driver's flops. The same
+# the gate drivers differ in the wire above and below them, so the flops under some are clocked
+# well ahead of the rest. such a driver is made one size smaller at a time, which delays all its
+# flops alike, until their mean is within balance_tolerance of the latest driver's flops. the same
 # done to the clock gates left the spread as it was (51.0 against 52.3 ps at SS after the repair),
-# because what is left lies within the gates' own groups.
+# because what is left lies within the gates' own groups
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC)
 estimate_parasitics -placement
@@ -272,8 +272,8 @@ proc latest_arrival {pins} {
   return $latest
 }
 
-# A cell whose flops end up later than the latest flop before the first change goes back to its
-# size and stays there.
+# a cell whose flops end up later than the latest flop before the first change goes back to its
+# size and stays there
 proc balance_level {name cells} {
   global balance_tolerance buffer_sizes
   set block [ord::get_db_block]
@@ -332,9 +332,9 @@ balance_level driver $driver_cells
 detailed_placement
 
 # constraints after the tree
-# Port budgets count from the mean clock arrival, so the constraints are read again once the tree
-# exists and the clocks are propagated. The reference pins they pick are kept for the rest of the
-# session, because OpenSTA cannot replace an input delay that has one.
+# port budgets count from the mean clock arrival, so the constraints are read again once the tree
+# exists and the clocks are propagated. the reference pins they pick are kept for the rest of the
+# session, because OpenSTA cannot replace an input delay that has one
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC)
 estimate_parasitics -placement
@@ -345,9 +345,10 @@ kit_dont_use {L SL}
 repair_timing -setup -repair_tns 100
 kit_dont_use {L}
 
-# Hold is repaired in func first and then with scan_en at 1 as in shift, so that the paths from
-# QN to SI are fixed whichever mode times them. The HB delay cells are barred by the kit's *xp*
-# rule, but give more delay for their area than any buffer, so they are freed for this step.
+# hold repair
+# in func first and then with scan_en at 1 as in shift, so that the paths from QN to SI are fixed
+# whichever mode times them. the HB delay cells are barred by the kit's *xp* rule but give more
+# delay for their area than any buffer, so they are freed for this step
 set hold_margin 10
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin
@@ -357,8 +358,8 @@ set_case_analysis 0 [get_ports scan_en]
 kit_dont_use {L}
 detailed_placement
 
-# A hold cell that lands at the far end of an input wire can cost that input its setup, so setup
-# is repaired once more on the legal placement.
+# setup is repaired once more on the legal placement, because a hold cell that lands at the far
+# end of an input wire can cost that input its setup
 estimate_parasitics -placement
 kit_dont_use {L SL}
 repair_timing -setup -repair_tns 100

@@ -1,8 +1,8 @@
 # insertion delay
-# The late arrival of the rising edge is taken at every flop and SRAM clock pin, one corner at a
-# time and without derate, as the flat clock check judges it. The clock pin is driven by the top's
-# tap buffer instead of the port driver of the constraints, which alone added about 40 ps. The
-# session's timing is not used after this report.
+# the late arrival of the rising edge is taken at every flop and SRAM clock pin, one corner at a
+# time and without derate, as the flat clock check judges it. the clock pin is driven by the top's
+# tap buffer instead of the port driver of the constraints, which alone added about 40 ps. the
+# session's timing is not used after this report
 set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports core_clk]
 foreach side {early late} {
   set_timing_derate -$side -cell_delay 1.0

@@ -12,7 +12,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # eco
-# The mend's buffers beside groups of loads split the tile's test enable nets, and the router then
-# stopped at a scan enable pin it could not reach (DRT-1231, run tile-eco-6). The tile's nets are
-# buffered at their drivers alone.
+# the tile's nets are mended at their drivers alone. the mend's buffers beside groups of loads
+# split the tile's test enable nets, and the router then stopped at a scan enable pin it could not
+# reach (DRT-1231, run tile-eco-6)
 set eco_slew_mend driver
