@@ -316,16 +316,41 @@ proc mend_hold {} {
 # markers. Its first pass still checks the whole die, so on the tile a round of 35 changed nets
 # took 86 minutes at four threads, 35 of them in that pass (run tile-eco-3).
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+
+# A pin that the router finds no access point for stops the route (DRT-1231), on the tile at the
+# scan enable pin of a flop that no change had touched (runs tile-eco-6, tile-mend-1). That cell is
+# mirrored in its row, its nets lose their wires, and the route starts again, at most three times.
 proc route_changes {nets drc_report} {
   global end_iteration
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set block [ord::get_db_block]
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  for {set attempt 0} {1} {incr attempt} {
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    file delete $drc_report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    set location [$inst getLocation]
+    $inst setOrient [dict get $mirror [$inst getOrient]]
+    $inst setLocation {*}$location
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+    puts "eco: $inst_name mirrored after DRT-1231, route started again"
   }
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
   if {![file exists $drc_report]} {
     utl::error FLW 74 "the router wrote no report to $drc_report"
   }
