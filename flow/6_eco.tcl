@@ -6,9 +6,9 @@ read_db $::env(RESULTS)/6_route.odb
 file mkdir $::env(RESULTS)/objects
 
 # hardened blocks
-# The database holds the abstract that the level was floorplanned with. Each block's instances
+# the database holds the abstract that the level was floorplanned with. each block's instances
 # take the abstract written last instead, and the router clears whatever its obstructions now
-# cover. A library name comes from its file's name, so the file is read under a name of its own.
+# cover. a library name comes from its file's name, so the file is read under a name of its own
 foreach lef $block_lefs {
   set name [file rootname [file tail $lef]]
   set copy $::env(RESULTS)/objects/${name}_abstract.lef
@@ -42,14 +42,14 @@ set before [placement_snapshot]
 set connections [connection_snapshot]
 global_route -start_incremental
 
-# A level with a clock step of its own takes it here, on the extracted wires before any repair.
+# a level with a clock step of its own takes it here, on the extracted wires before any repair
 if {[file exists flow/$::env(DESIGN)/6_eco_clock.tcl]} {
   source flow/$::env(DESIGN)/6_eco_clock.tcl
 }
 
-# The scan enable is held by case analysis, which hides its slew from the repair, while the
-# sign-off measures it. The case is lifted for the repair, because the tile's gate copies share
-# the test enable and left it at 806 ps at SS (run tile-eco-4).
+# the scan enable is held by case analysis, which hides its slew from the repair, while the
+# sign-off measures it. the case is lifted for the repair, because the tile's gate copies share
+# the test enable and left it at 806 ps at SS (run tile-eco-4)
 unset_case_analysis [get_ports scan_en]
 repair_design
 if {![info exists eco_slew_mend]} {
@@ -69,14 +69,14 @@ set spaced_nets [dict create]
 puts "eco: setup round changed [dict size $setup_nets] nets, legalization moved $setup_moved instances"
 set setup_violations [route_changes $setup_nets $::env(REPORTS)/6_eco_setup_drc.rpt]
 
-# Hold is repaired on parasitics extracted from the setup round's wires, because nets the repair
-# has changed have no parasitics left (EST-0027) and hold repair on them placed nothing at the top.
+# hold is repaired on parasitics extracted from the setup round's wires, because nets the repair
+# has changed have no parasitics left (EST-0027) and hold repair on them placed nothing at the top
 extract_copy setup
 report_corner_timing $::env(REPORTS)/6_eco_setup.rpt
 
 # hold repair
-# Setup paths that the first round closed on estimates for its changed nets are repaired again on
-# their extracted wires first (-19.7 ps at SS were left at the top, run top-eco-3).
+# setup paths that the first round closed on estimates for its changed nets are repaired again on
+# their extracted wires first (-19.7 ps at SS were left at the top, run top-eco-3)
 set before [placement_snapshot]
 set connections [connection_snapshot]
 global_route -start_incremental
@@ -100,9 +100,9 @@ set hold_violations [route_changes $hold_nets $::env(REPORTS)/6_eco_hold_drc.rpt
 set violations $hold_violations
 
 # closing round
-# The hold round's own changes are timed on their extracted wires. Hold endpoints under zero and
+# the hold round's own changes are timed on their extracted wires. hold endpoints under zero and
 # nets over the slew limit are mended and routed once more, because the hold round at the top
-# left -0.8 ps on an AHB input and two slew pins on port nets after its route (run top-eco-4).
+# left -0.8 ps on an AHB input and two slew pins on port nets after its route (run top-eco-4)
 extract_copy hold
 report_corner_timing $::env(REPORTS)/6_eco_hold.rpt
 set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]]

@@ -12,8 +12,8 @@ proc eco_timing_setup {} {
 # rectangles, and the router reads the rewritten wires back with shorts and rect-only and
 # min-area markers on nearly every net (31,628 in a 20 um square of the tile against 2 before
 # extraction, run tile-eco-probe-1).
-# The wires this stage keeps must stay as routed, so each extraction runs in a child session on a
-# written copy. The kit has one set of extraction rules, so the SPEF is read for each corner.
+# the wires this stage keeps must stay as routed, so each extraction runs in a child session on a
+# written copy. the kit has one set of extraction rules, so the SPEF is read for each corner
 proc extract_copy {tag {odb ""}} {
   global platform_dir
   set copy [expr {$odb eq ""}]
@@ -67,8 +67,8 @@ proc connection_snapshot {} {
   return $snapshot
 }
 
-# Nets with other pins than at the snapshot, or on an instance that is new, resized or moved.
-# Comparing the pins catches the nets a removed buffer has merged.
+# nets with other pins than at the snapshot, or on an instance that is new, resized or moved.
+# comparing the pins catches the nets a removed buffer has merged
 proc changed_nets {placement connections} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -90,11 +90,11 @@ proc changed_nets {placement connections} {
   return $nets
 }
 
-# Legalizes the round's changes. Only cells in the way of a new or resized cell are moved, and
+# legalizes the round's changes. only cells in the way of a new or resized cell are moved, and
 # the count covers the cells that were placed before the round began.
-# The legalizer leaves a cell where the repair put it when that site is free, in the orientation
+# the legalizer leaves a cell where the repair put it when that site is free, in the orientation
 # the repair gave it, and six hold cells of the top stood flipped in their rows with their supply
-# pins on the other rail (PSM-0069, run top-eco-3). Each cell is turned to its row's orientation.
+# pins on the other rail (PSM-0069, run top-eco-3). each cell is turned to its row's orientation
 proc legalize {before} {
   set placed [placement_snapshot]
   detailed_placement -incremental
@@ -130,19 +130,19 @@ proc legalize {before} {
 }
 
 # slew on extracted wires
-# The repair judges slew without parasitics on a routed design (EST-0027, wire-load models), so
+# the repair judges slew without parasitics on a routed design (EST-0027, wire-load models), so
 # nets that routed far longer than their placement keep their slew, 273 pins at SS on the tile
 # after it (run tile-eco-5).
-# Each net that the extracted wires still put over the limit gets a buffer at its driver where the
-# driver itself is slow, and otherwise a buffer beside each 20 um square of its loads. A level
+# each net that the extracted wires still put over the limit gets a buffer at its driver where the
+# driver itself is slow, and otherwise a buffer beside each 20 um square of its loads. a level
 # that sets eco_slew_mend to driver mends every such net at its driver alone, by the strongest
 # equivalent cell of at most three times the drive, or by a buffer where there is none, and takes a
-# second pass over what is left. The split mode of the mend stage takes the stronger driver and
+# second pass over what is left. the split mode of the mend stage takes the stronger driver and
 # the buffers beside the loads together, because a net whose wire is long no single driver closes.
-# A net driven by a port gets one free track beside it on every layer and is routed again. The
+# a net driven by a port gets one free track beside it on every layer and is routed again. the
 # top's AHB ports lie above the channel between two tiles, where no row is free, and the two AHB
 # nets over the limit each carried about 20 fF of coupling to their neighbours in that channel
-# against under 5 fF on the others (run top-eco-4).
+# against under 5 fF on the others (run top-eco-4)
 proc port_spacing_rule {} {
   set rule [[ord::get_db_block] findNonDefaultRule port_spacing]
   if {$rule ne "NULL"} {
@@ -189,8 +189,8 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The kit's cell names give the function before the drive, so a stronger cell of the same function
-# is found by name.
+# the kit's cell names give the function before the drive, so a stronger cell of the same function
+# is found by name
 proc stronger_cell {master} {
   if {![regexp {^(\w+?)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> base drive flavour]} {
     return ""
@@ -285,9 +285,9 @@ proc mend_slew {mode} {
 }
 
 # hold endpoints the repair left
-# The repair leaves a few hold misses (RSZ-0064) where an input net also feeds paths with little
-# setup slack, such as the fill pins into the ready registers. Each such pin gets delay cells of
-# its own while its setup slack allows.
+# the repair leaves a few hold misses (RSZ-0064) where an input net also feeds paths with little
+# setup slack, such as the fill pins into the ready registers. each such pin gets delay cells of
+# its own while its setup slack allows
 set hold_count 0
 proc mend_hold {} {
   global hold_count
@@ -311,15 +311,15 @@ proc mend_hold {} {
 }
 
 # incremental route
-# Only the changed nets lose their wires. The router keeps every net that still has wires through
+# only the changed nets lose their wires. the router keeps every net that still has wires through
 # its first three passes, routes the others along their guides, and later rips up only near its
-# markers. Its first pass still checks the whole die, so on the tile a round of 35 changed nets
-# took 86 minutes at four threads, 35 of them in that pass (run tile-eco-3).
+# markers. its first pass still checks the whole die, so on the tile a round of 35 changed nets
+# took 86 minutes at four threads, 35 of them in that pass (run tile-eco-3)
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 
-# A pin that the router finds no access point for stops the route (DRT-1231), on the tile at the
-# scan enable pin of a flop that no change had touched (runs tile-eco-6, tile-mend-1). That cell is
-# mirrored in its row, its nets lose their wires, and the route starts again, at most three times.
+# a pin that the router finds no access point for stops the route (DRT-1231), on the tile at the
+# scan enable pin of a flop that no change had touched (runs tile-eco-6, tile-mend-1). that cell is
+# mirrored in its row, its nets lose their wires, and the route starts again, at most three times
 proc route_changes {nets drc_report} {
   global end_iteration
   set block [ord::get_db_block]
@@ -360,7 +360,7 @@ proc route_changes {nets drc_report} {
   return $violations
 }
 
-# Every threshold flavour in a row needs fillers of its own flavour (DPL-0050 otherwise).
+# every threshold flavour in a row needs fillers of its own flavour (DPL-0050 otherwise)
 proc place_fillers {} {
   set fill_cells {}
   foreach flavour {L R SL} {
