@@ -47,6 +47,29 @@ if {[dict size $nets] > 0} {
   file copy -force $::env(REPORTS)/6_eco_drc.rpt $drc_report
 }
 
+# hold after the mend
+# A port net that loses its neighbours is faster, and the top's ahb_hwdata[3] lost 20 fF and left
+# four staging registers up to 10.0 ps under their hold at FF (run top-mend-1). Hold endpoints
+# under zero on the mend's extracted wires get delay cells and are routed once more.
+extract_copy mend_slew
+set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]]
+puts "mend: $hold_left hold endpoints under zero after the slew mend"
+set hold_nets [dict create]
+set hold_moved 0
+if {$hold_left > 0} {
+  set before [placement_snapshot]
+  set connections [connection_snapshot]
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  mend_hold
+  kit_dont_use {L}
+  set hold_moved [legalize $before]
+  global_route -end_incremental
+  set hold_nets [changed_nets $before $connections]
+  puts "mend: hold round changed [dict size $hold_nets] nets, legalization moved $hold_moved instances"
+  set violations [route_changes $hold_nets $drc_report]
+}
+
 place_fillers
 check_placement -verbose
 write_db $::env(RESULTS)/objects/6_mend_unchecked.odb
@@ -64,6 +87,7 @@ set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_pa
 set report [open $::env(REPORTS)/6_mend.rpt w]
 puts $report "slew pins before [dict size $violators]"
 puts $report "nets changed [dict size $nets] moved $moved"
+puts $report "hold round nets changed [dict size $hold_nets] moved $hold_moved"
 puts $report "detailed route violations $violations"
 puts $report "slew pins after [dict size $slew_left]"
 dict for {name limit} $slew_left {
