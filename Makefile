@@ -11,6 +11,21 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 include flow/synth_files.mk
 
+# mend stage run
+# a route that stops at a pin without an access point (DRT-1231) adds its cell to the stage's
+# mirror list, and the stage is run again with the listed cells mirrored, at most four times. the
+# list is kept while it is newer than the ECO's database
+define logged_mend
+	@mkdir -p $(dir $(2)) $(dir $(3))
+	@[ $(3) -nt $(4) ] || rm -f $(3)
+	@echo '$(1)'
+	@start=$$SECONDS; for attempt in 1 2 3 4; do \
+	  $(1) > $(2) 2>&1 && break; \
+	  grep -q "DRT-1231" $(2) && [ $$attempt -lt 4 ] || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }; \
+	  cp $(2) $(basename $(2))_$$attempt.log; echo "  DRT-1231 in attempt $$attempt, mirror list $(3)"; \
+	done; echo "  $$((SECONDS - start)) s, $(2)"
+endef
+
 # logged tool run
 define logged
 	@mkdir -p $(dir $(2))
@@ -92,7 +107,7 @@ $(TILE)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SC
 
 # slew mend after the ECO
 $(TILE)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_eco.odb
-	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_mend.log)
+	$(call logged_mend,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_mend.log,$(TILE)/objects/6_mend_mirror.txt,$(TILE)/6_eco.odb)
 
 # chain check and GDS merge
 $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.v $(TILE)/6_final.spef &: flow/7_finish.tcl flow/emu_tile/views.tcl flow/scan_stitch.tcl \
@@ -174,7 +189,7 @@ $(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEV
 	$(call logged,$(TOP_ENV) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log)
 
 $(TOP)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb
-	$(call logged,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_mend.log)
+	$(call logged_mend,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_mend.log,$(TOP)/objects/6_mend_mirror.txt,$(TOP)/6_eco.odb)
 
 $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef &: flow/7_finish.tcl flow/scan_stitch.tcl flow/emu/clock_report.tcl \
   $(TOP_LEVEL_SCRIPTS) $(TOP)/6_mend.odb $(TILE)/6_final.gds

@@ -35,9 +35,11 @@ dict for {name limit} $violators {
 }
 mend_slew split
 set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
+set mirror_list $::env(RESULTS)/objects/6_mend_mirror.txt
+set mirrored_nets [mirror_cells $mirror_list]
 set moved [legalize $before]
 global_route -end_incremental
-set nets [dict merge [changed_nets $before $connections] $spaced_nets]
+set nets [dict merge [changed_nets $before $connections] $spaced_nets $mirrored_nets]
 puts "mend: [dict size $nets] nets changed, legalization moved $moved instances"
 set drc_report $::env(REPORTS)/6_mend_drc.rpt
 set violations 0

@@ -318,28 +318,58 @@ proc mend_hold {} {
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 
 # a pin that the router finds no access point for stops the route (DRT-1231), on the tile at the
-# scan enable pin of a flop that no change had touched (runs tile-eco-6, tile-mend-1). that cell is
-# mirrored in its row, its nets lose their wires, and the route starts again, at most three times
+# scan enable pin of a flop that no change had touched (runs tile-eco-6, tile-mend-1). its cell is
+# added to the stage's mirror list (mirror_list), which the mend stage reads when make runs it
+# again. a second
+# route in the same session after such a stop left 149 violations that no pass worked on (run
+# tile-mend-2)
 proc route_changes {nets drc_report} {
   global end_iteration
-  set block [ord::get_db_block]
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {[info exists ::mirror_list] &&
+        [regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
+      set file [open $::mirror_list a]
+      puts $file $inst_name
+      close $file
+    }
+    error $message
+  }
+  if {![file exists $drc_report]} {
+    utl::error FLW 74 "the router wrote no report to $drc_report"
+  }
+  set report [open $drc_report r]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $violations
+}
+
+# cells of the mirror list
+# each listed cell is mirrored in its row (R0 and MY, MX and R180), and its nets are returned to be
+# routed again
+proc mirror_cells {list_file} {
+  set nets [dict create]
+  if {![file exists $list_file]} {
+    return $nets
+  }
   set mirror {R0 MY MY R0 MX R180 R180 MX}
-  for {set attempt 0} {1} {incr attempt} {
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+  set file [open $list_file r]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name [lsort -unique $names] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 87 "$name of $list_file is not a cell"
     }
-    file delete $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
     set location [$inst getLocation]
     $inst setOrient [dict get $mirror [$inst getOrient]]
     $inst setLocation {*}$location
@@ -349,15 +379,9 @@ proc route_changes {nets drc_report} {
         dict set nets [$net getName] $net
       }
     }
-    puts "eco: $inst_name mirrored after DRT-1231, route started again"
+    puts "eco: $name mirrored"
   }
-  if {![file exists $drc_report]} {
-    utl::error FLW 74 "the router wrote no report to $drc_report"
-  }
-  set report [open $drc_report r]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  return $violations
+  return $nets
 }
 
 # every threshold flavour in a row needs fillers of its own flavour (DPL-0050 otherwise)
