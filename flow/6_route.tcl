@@ -73,16 +73,7 @@ if {[file exists $drc_report]} {
 check_antennas -report_file $::env(REPORTS)/6_route_antennas.rpt
 
 # fill
-# fillers of all three flavours, because a row of one threshold flavour takes only fillers of that
-# flavour (DPL-0050 otherwise)
-set fill_cells {}
-foreach flavour {L R SL} {
-  foreach name {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-global_connect
+place_fillers
 check_placement -verbose
 check_supply_pins
 

@@ -124,3 +124,16 @@ proc macro_by_name {pattern} {
   }
   sta::sta_to_db_inst [lindex $cells 0]
 }
+
+# fillers of all three flavours, because a row of one threshold flavour takes only fillers of that
+# flavour (DPL-0050 otherwise)
+proc place_fillers {} {
+  set fill_cells {}
+  foreach flavour {L R SL} {
+    foreach name {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+}

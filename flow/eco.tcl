@@ -383,15 +383,3 @@ proc mirror_cells {list_file} {
   }
   return $nets
 }
-
-# every threshold flavour in a row needs fillers of its own flavour (DPL-0050 otherwise)
-proc place_fillers {} {
-  set fill_cells {}
-  foreach flavour {L R SL} {
-    foreach name {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_cells ${name}_ASAP7_75t_$flavour
-    }
-  }
-  filler_placement $fill_cells
-  global_connect
-}
