@@ -270,6 +270,36 @@ not produce.
      - 0 (router)
      - -
      - :doc:`tile-eco-7`
+   * - tile-mend-1
+     - emu_tile
+     - mend's route, stopped (DRT-1231)
+     - -
+     - -
+     - -
+     - 0
+     - 93 (router, first pass at 30%)
+     - -
+     - :doc:`tile-mend-1`
+   * - tile-mend-2
+     - emu_tile
+     - mend with a second route in the session, not used
+     - +41.7 (extracted)
+     - 0
+     - +0.4 (extracted)
+     - 0
+     - 149 (router)
+     - -
+     - :doc:`tile-mend-2`
+   * - tile-mend-3
+     - emu_tile
+     - GDS after the slew mend
+     - +41.7 (extracted)
+     - 0
+     - +0.4 (extracted)
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`tile-mend-3`
    * - top-eco-3
      - emu
      - ECO through its hold round's route, stopped at the supply check
@@ -300,6 +330,16 @@ not produce.
      - 0 (router)
      - -
      - :doc:`top-eco-5`
+   * - top-mend-1
+     - emu
+     - mend with hard spacing on two AHB nets, not used
+     - -10.4 (extracted, stage's own)
+     - -10.4
+     - -10.0 (extracted)
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`top-mend-1`
    * - top-grid-1
      - emu
      - power grid (drop analysis)

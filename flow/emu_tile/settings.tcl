@@ -12,7 +12,8 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # eco
-# the tile's nets are mended at their drivers alone. the mend's buffers beside groups of loads
-# split the tile's test enable nets, and the router then stopped at a scan enable pin it could not
-# reach (DRT-1231, run tile-eco-6)
+# the ECO mends the tile's nets at their drivers alone. its buffers beside groups of loads split
+# the tile's test enable nets, and the router then stopped at a scan enable pin it could not reach
+# (DRT-1231, run tile-eco-6). the one net that no driver closes is split by the mend stage (run
+# tile-mend-3)
 set eco_slew_mend driver
