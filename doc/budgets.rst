@@ -112,7 +112,7 @@ runs, and they are not edited by hand.
 
 .. table made by make port-table (flow/flat/flat_report.py) from the flat timing runs, not edited by hand
 
-Timed flat by ``make flat-timing`` on the layouts of tile-eco-7 and top-eco-5, in ``func``.
+Timed flat by ``make flat-timing`` on the layouts of tile-mend-3 and top-mend-2, in ``func``.
 Slack is in ps, and -- marks a port group through which no path is timed.
 
 Setup at SS:
@@ -122,28 +122,28 @@ port                  direction  N0     N1     N2     N3     S0     S1     S2   
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 ``cfg_bypass``        input      436.4  539.9  535.2  435.1  433.4  537.3  530.3  429.2
 ``cfg_scale``         input      422.0  578.7  566.9  352.5  419.0  574.8  568.2  351.1
-``cfg_shift``         input      368.2  476.0  459.3  303.0  366.5  473.7  456.3  301.4
-``edge_close``        input      438.2  600.1  586.6  351.4  397.5  595.4  551.1  337.2
+``cfg_shift``         input      368.2  476.0  459.2  303.0  366.4  473.7  456.2  301.4
+``edge_close``        input      438.2  600.1  586.6  351.5  397.6  595.5  551.1  337.3
 ``edge_dst``          input      542.5  532.6  539.5  381.8  543.4  532.4  539.6  382.3
-``edge_first``        input      479.2  599.5  565.2  473.9  474.5  597.8  562.4  472.0
-``edge_rbf``          input      478.4  474.8  454.6  354.0  477.9  471.5  453.0  354.0
-``edge_src``          input      591.5  600.2  581.1  431.5  586.1  601.6  578.4  431.6
-``edge_tag``          input      521.6  606.0  587.7  413.3  521.4  605.4  587.4  413.3
+``edge_first``        input      479.2  599.6  565.2  473.9  474.5  597.8  562.4  472.0
+``edge_rbf``          input      478.4  474.8  454.6  354.1  477.9  471.5  453.0  354.1
+``edge_src``          input      591.5  600.2  581.1  431.5  586.1  601.6  578.5  431.6
+``edge_tag``          input      521.6  606.0  587.7  413.3  521.5  605.5  587.4  413.3
 ``edge_valid``        input      457.0  606.6  552.9  387.8  450.0  599.6  588.8  318.5
-``fill_addr``         input      465.3  483.7  473.5  311.0  465.0  484.4  474.0  311.7
-``fill_buffer``       input      449.9  557.7  535.1  400.9  447.0  556.9  535.0  401.0
-``fill_data``         input      519.6  516.8  497.3  373.0  526.3  522.7  509.0  378.8
-``fill_valid``        input      579.2  565.2  576.5  439.6  578.6  566.1  576.8  440.3
-``fill_weight``       input      557.6  562.9  549.2  416.2  556.8  563.6  549.6  417.2
-``result_credit``     input      588.8  544.9  549.8  466.1  585.6  533.9  454.6  524.5
+``fill_addr``         input      465.3  483.8  473.5  311.1  465.0  484.4  474.0  311.7
+``fill_buffer``       input      449.9  557.8  535.2  400.9  447.0  557.0  535.1  401.1
+``fill_data``         input      519.7  516.8  497.3  373.0  526.3  522.7  509.0  378.8
+``fill_valid``        input      579.3  565.3  576.6  439.7  578.7  566.2  576.9  440.4
+``fill_weight``       input      557.7  563.0  549.2  416.3  556.9  563.6  549.7  417.3
+``result_credit``     input      588.6  544.8  549.6  465.9  585.4  533.7  454.5  524.3
 ``rst_n``             input      473.7  563.6  558.7  447.0  470.2  563.8  558.5  441.5
 ``scan_en``           input      --     --     --     --     --     --     --     --
 ``scan_in``           input      --     --     --     --     --     --     --     --
-``edge_credit``       output     615.1  739.2  644.4  464.9  573.7  733.2  642.0  426.5
-``edge_read``         output     632.8  750.5  622.2  468.5  616.3  740.9  582.0  446.4
-``edge_read_tag``     output     597.8  689.5  577.1  452.8  588.5  679.6  586.7  448.3
+``edge_credit``       output     615.1  739.2  644.4  464.9  573.7  733.2  641.9  426.4
+``edge_read``         output     631.7  750.5  622.2  468.5  616.3  740.9  582.0  446.4
+``edge_read_tag``     output     598.8  689.7  577.3  453.1  588.7  679.8  586.9  448.6
 ``result_data``       output     699.1  699.9  686.3  694.9  685.0  691.5  691.5  687.2
-``result_saturated``  output     577.3  691.1  583.5  656.2  569.5  679.4  567.1  640.8
+``result_saturated``  output     577.2  691.1  583.5  656.2  569.5  679.4  567.1  640.8
 ``result_valid``      output     394.0  452.9  446.6  345.3  424.9  455.4  474.8  394.9
 ``scan_out``          output     --     --     --     --     --     --     --     --
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
@@ -153,38 +153,38 @@ Hold at FF:
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 port                  direction  N0     N1     N2     N3     S0     S1     S2     S3
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
-``cfg_bypass``        input      156.3  87.3   83.9   145.9  158.7  89.7   88.4   150.5
-``cfg_scale``         input      96.8   55.1   51.1   114.1  94.5   52.2   49.1   110.9
+``cfg_bypass``        input      156.3  87.3   84.0   145.9  158.7  89.7   88.4   150.5
+``cfg_scale``         input      96.8   55.1   51.1   114.1  94.5   52.1   49.1   110.9
 ``cfg_shift``         input      120.1  48.5   52.7   118.4  121.4  49.7   54.4   122.8
-``edge_close``        input      172.0  71.7   76.7   215.1  191.6  75.7   84.1   218.1
-``edge_dst``          input      54.2   59.7   66.3   144.7  53.5   58.9   64.1   143.6
+``edge_close``        input      171.9  71.7   76.6   215.0  191.5  75.7   84.1   218.1
+``edge_dst``          input      54.2   59.7   66.3   144.7  53.4   58.9   64.1   143.6
 ``edge_first``        input      131.2  65.3   79.6   137.5  135.0  66.9   82.3   138.9
-``edge_rbf``          input      52.3   49.5   57.8   125.4  55.1   54.9   61.3   128.9
+``edge_rbf``          input      52.3   49.5   57.8   125.7  55.1   54.9   61.3   129.2
 ``edge_src``          input      59.9   56.3   67.5   129.6  61.8   57.4   68.3   129.6
 ``edge_tag``          input      117.9  63.8   71.3   177.4  118.0  64.3   71.6   177.3
-``edge_valid``        input      143.7  66.8   83.5   186.4  146.7  71.1   73.4   228.7
-``fill_addr``         input      59.5   64.6   61.9   161.0  55.9   61.5   58.6   159.5
-``fill_buffer``       input      153.7  80.0   88.7   166.6  155.9  80.9   88.9   166.4
+``edge_valid``        input      143.7  66.7   83.5   186.3  146.7  71.1   73.4   228.7
+``fill_addr``         input      59.5   64.6   61.9   161.0  55.9   61.4   58.6   159.5
+``fill_buffer``       input      153.6  80.0   88.7   166.5  155.8  80.8   88.8   166.4
 ``fill_data``         input      47.0   55.0   59.0   119.3  46.2   53.1   57.5   117.8
-``fill_valid``        input      78.8   85.6   78.5   148.6  79.5   84.8   78.2   148.0
-``fill_weight``       input      81.8   79.1   83.2   159.0  82.5   78.6   82.8   158.2
-``result_credit``     input      84.3   93.0   90.7   121.3  84.5   98.1   124.5  96.2
+``fill_valid``        input      78.8   85.6   78.4   148.6  79.4   84.8   78.1   148.0
+``fill_weight``       input      81.7   79.1   83.2   158.9  82.5   78.5   82.8   158.1
+``result_credit``     input      84.3   93.0   90.7   121.3  84.6   98.1   124.5  96.2
 ``rst_n``             input      145.1  83.4   80.4   162.6  147.8  83.3   80.6   166.1
 ``scan_en``           input      --     --     --     --     --     --     --     --
 ``scan_in``           input      14.3   105.8  322.1  338.6  6.7    71.7   194.5  310.6
 ``edge_credit``       output     93.7   28.8   61.2   145.3  119.9  30.1   60.9   162.3
-``edge_read``         output     88.1   23.9   84.2   152.2  97.2   27.9   78.6   182.7
-``edge_read_tag``     output     86.3   40.7   78.9   150.3  88.2   43.8   75.8   149.6
+``edge_read``         output     88.6   23.9   84.2   152.2  97.2   27.9   78.6   182.7
+``edge_read_tag``     output     85.9   40.6   78.8   150.2  88.1   43.7   75.7   149.5
 ``result_data``       output     4.0    0.2    17.9   2.4    4.8    1.5    15.1   5.1
-``result_saturated``  output     105.3  49.4   94.1   70.4   102.9  48.8   94.0   68.6
-``result_valid``      output     91.3   71.2   61.1   54.0   66.6   50.3   51.3   104.5
-``scan_out``          output     154.9  224.8  288.6  365.1  146.8  211.1  311.9  377.4
+``result_saturated``  output     105.3  49.4   94.1   70.4   103.0  48.8   94.0   68.6
+``result_valid``      output     91.2   71.2   61.1   54.0   66.6   50.3   51.3   104.5
+``scan_out``          output     155.0  224.9  288.7  365.3  147.0  211.2  312.0  377.5
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. end of the table made by make port-table
 
-On tile-eco-7 and top-eco-5 the tile SDC holds in all eight positions at both
-corners (run flat-5). The closest group is ``result_data`` of N1 with +0.2 ps
+On tile-mend-3 and top-mend-2 the tile SDC holds in all eight positions at both
+corners (run flat-6). The closest group is ``result_data`` of N1 with +0.2 ps
 of hold at FF, where the top's merge flops are clocked with the tile flops. On
 the first pass (tile-eco-2 and top-eco-1) ``result_data`` of N0, N1 and N3
 missed its hold at FF by up to 1.7 ps, because the tile's view gives the top a
@@ -265,7 +265,7 @@ level         drop share  drop measured  hold buffers  SLVT cells
 engine        3%          2.05%          2.5%          3.8%
 ============  ==========  =============  ============  ==========
 
-The tile's drop is that of signoff-tile-7 and the top's that of
-signoff-top-8, with the tiles' power counted, and the engine's is their sum. Hold buffers are given as a
+The tile's drop is that of signoff-tile-8 and the top's that of
+signoff-top-9, with the tiles' power counted, and the engine's is their sum. Hold buffers are given as a
 share of the standard-cell area and SLVT cells as a share of the cell count
-(``make metrics`` on tile-eco-7 and top-eco-5, run flat-5). The limits are 10% and 28%.
+(``make metrics`` on tile-mend-3 and top-mend-2, run flat-6). The limits are 10% and 28%.

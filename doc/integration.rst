@@ -4,8 +4,8 @@ Integration notes
 The engine is delivered as one hardened block, ``emu``, of 621.648 x
 310.770 um with its eight ``emu_tile`` partitions inside. The chip places it
 beside the clock generator, so that ``core_clk`` enters at the southwest
-corner. The hand-off views come from the final layouts of runs tile-eco-7 and
-top-eco-5, and every figure below names the run that gave it.
+corner. The hand-off views come from the final layouts of runs tile-mend-3 and
+top-mend-2, and every figure below names the run that gave it.
 
 Views
 -----
@@ -156,7 +156,7 @@ Clocks
      - 125.6 to 130.1 ps
 
 The arrivals are taken from the port without derate on the extracted layouts
-of tile-eco-7 and top-eco-5 (flat-5). The tile pins see ``core_clk`` about
+of tile-mend-3 and top-mend-2 (flat-6). The tile pins see ``core_clk`` about
 371 to 381 ps after the port at SS, and the top's flops are delayed to the
 middle of the tiles' own insertion. The two clocks are asynchronous to each
 other.
@@ -168,11 +168,11 @@ other side of those ports by the block's insertion delay, as for a macro clock
 pin with an insertion delay. The Liberty arcs already contain that delay.
 ``fabric_clk`` is handled the same way with its shorter insertion.
 
-The flat clock report on tile-eco-7 and top-eco-5 (``make clock-report``, run
-flat-5) gives 520.8 to 590.0 ps to every flop and SRAM clock pin at SS and a
-skew of 69.2 ps across the domain, and 429.7 ps and 52.0 ps at FF, within the
+The flat clock report on tile-mend-3 and top-mend-2 (``make clock-report``, run
+flat-6) gives 520.8 to 590.2 ps to every flop and SRAM clock pin at SS and a
+skew of 69.4 ps across the domain, and 429.7 ps and 52.0 ps at FF, within the
 specification's 595 ps and 100 ps at every tile position. With the 5% derate
-the bounds are 619.5 ps and 143.8 ps at SS. *Clock report* gives the figures
+the bounds are 619.7 ps and 144.0 ps at SS. *Clock report* gives the figures
 of each position.
 
 Resets
@@ -227,8 +227,8 @@ generated from the top's grid by ``flow/emu/bumps.tcl``). The chip's bumps
 must be at least as dense and as wide. The static drop budget of 3% a rail is
 shared as 2% for the top and 1% inside a tile.
 
-The analysis of signoff-top-8 counted 322.8 mW for the block with its tiles
-and a drop of 1.29% (8.1 mV) at the top. The tile drops 0.76% (signoff-tile-7),
+The analysis of signoff-top-9 counted 322.8 mW for the block with its tiles
+and a drop of 1.29% (8.1 mV) at the top. The tile drops 0.76% (signoff-tile-8),
 so the two levels stay within their shares and together within the 3%.
 
 Routing
@@ -285,7 +285,7 @@ period of the ``shift`` constraints.
      - yes
 
 The lengths and inversions are those of each level's chain report
-(``reports/scan_chains.txt``) on tile-eco-7 and top-eco-5, and ``make
+(``reports/scan_chains.txt``) on tile-mend-3 and top-mend-2, and ``make
 check-scan-shift-tile`` and ``make check-scan-shift-top`` on those netlists
 shifted a pattern through both tile chains and all 19 chains of the block.
 On an inverted chain ``scan_out`` gives the complement of the bit shifted in
@@ -294,9 +294,12 @@ one chain length earlier. The longest chain loads in 62.2 us.
 Open items
 ----------
 
-The design is not signed off. ``make handoff`` writes the views from
-tile-eco-7 and top-eco-5. Each miss is recorded in ``signoff/pending``, and
-the table gives the misses of the first pass beside the state of these
+Both levels pass their whole ``signoff`` runs on tile-mend-3 and top-mend-2
+(signoff-tile-8, signoff-top-9), and every flat check passes (flat-6). The
+design is not signed off, because ``make signoff`` has not run from a clean
+checkout. ``make handoff`` writes the views from tile-mend-3 and
+top-mend-2. ``signoff/pending`` holds only the row against the command's early
+run. The table gives the misses of the first pass beside the state of these
 layouts.
 
 .. list-table::
@@ -304,44 +307,45 @@ layouts.
 
    * - item
      - first pass
-     - tile-eco-7 and top-eco-5
+     - tile-mend-3 and top-mend-2
    * - tile slack
      - setup -17.5 ps at SS on the queue read pointer's decode, hold -4.3 ps
        at FF into an SRAM's write data (tile-eco-2)
-     - setup +34.7 ps at SS and hold +4.5 ps at FF, no longer a miss
-       (signoff-tile-7)
+     - setup +36.2 ps at SS and hold +4.5 ps at FF (signoff-tile-8)
    * - tile slew
      - 183 pins over 320 ps at SS on the same decode (tile-eco-2)
-     - 28 pins at SS, worst 388.3 ps, the test enables of the queue's clock
-       gate copies on one net of 64 loads (tile-eco-7, signoff-tile-7)
+     - none over, worst 313.6 ps at SS (signoff-tile-8), after the mend
+       split the test enable net of the queue's clock gate copies beside its
+       loads (tile-mend-3)
    * - top slack
      - setup -6.7 ps at SS in merge stage 0, hold -4.6 ps at FF at the
        ``fill_last`` port register (signoff-top-4)
-     - setup +1.4 ps at SS and hold +4.6 ps at FF, no longer a miss
-       (signoff-top-8)
+     - setup +1.4 ps at SS and hold +1.7 ps at FF (signoff-top-9)
    * - top slew
      - 25 pins over 320 ps at SS (signoff-top-4)
-     - 2 pins, 330.5 ps and 326.2 ps, on two AHB input nets that run side
-       by side for 137 um down a channel and couple about 20 fF each
-       (top-eco-5, signoff-top-8)
+     - none over, worst 319.5 ps at SS (signoff-top-9), after the mend gave
+       two AHB input nets a hard rule of one free track beside them
+       (top-mend-2)
    * - top IR drop
      - 2.88% VDD, 3.36% VSS against 2% (signoff-top-4)
      - cause found and fixed in the grid (top-grid-1), 1.29% with the
-       tiles' power (signoff-top-5), no longer a miss
+       tiles' power (signoff-top-9)
    * - insertion, flat
      - 602.0 to 727.5 ps at SS against 595 ps
-     - 590.0 ps at SS, 429.7 ps at FF, no longer a miss (flat-5)
+     - 590.2 ps at SS, 429.7 ps at FF (flat-6)
    * - skew, flat
      - 125.6 ps at SS against 100 ps
-     - 69.2 ps at SS, 52.0 ps at FF, no longer a miss (flat-5)
+     - 69.4 ps at SS, 52.0 ps at FF (flat-6)
    * - timing, flat
      - with the corrected check and the scan rule, setup -11.1 ps at SS
        inside each tile, hold -4.6 ps and -4.3 ps at FF
      - every check passes, worst hold +0.2 ps at FF at a tile boundary
-       (flat-5)
+       (flat-6)
    * - tile abstract in the top
      - matched the top's layout (signoff-top-4)
-     - the abstract now covers the whole outline, and the top's ECO takes
-       the one written last, no longer a miss (signoff-top-7, signoff-top-8)
+     - the abstract covers the whole outline, and the top's ECO takes the
+       one written last (signoff-top-9)
 
-The top's levels check stays open for as long as the tile's run is open.
+The margins left are small. The top's hold at FF is +1.7 ps, its worst slew
+319.5 ps at SS and 319.6 ps at FF against 320 ps, and the latest flat clock
+sink 4.8 ps inside the 595 ps of insertion.

@@ -340,6 +340,16 @@ not produce.
      - 0 (router)
      - -
      - :doc:`top-mend-1`
+   * - top-mend-2
+     - emu
+     - GDS after the slew mend and its hold round
+     - -10.4 (extracted, stage's own; +1.4 in signoff-top-9)
+     - -10.4
+     - +0.9 (extracted)
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`top-mend-2`
    * - top-grid-1
      - emu
      - power grid (drop analysis)
@@ -358,13 +368,16 @@ The whole runs of the ``signoff`` command have records of their own:
 :doc:`signoff-tile-1` (tile-route-3), :doc:`signoff-tile-3` (tile-eco-2, with
 signoff-tile-2), :doc:`signoff-top-2` (top-route-2, with signoff-top-1) and
 :doc:`signoff-top-4` (top-eco-1, with signoff-top-3) and
-:doc:`signoff-tile-5` (tile-eco-4), :doc:`signoff-tile-6` (tile-eco-5), :doc:`signoff-tile-7` (tile-eco-7), with the part run of the rebuilt top in
+:doc:`signoff-tile-5` (tile-eco-4), :doc:`signoff-tile-6` (tile-eco-5), :doc:`signoff-tile-7` (tile-eco-7),
+:doc:`signoff-tile-8` (tile-mend-3), with the part run of the rebuilt top in
 :doc:`signoff-top-5` (top-eco-2) and the whole runs of the top in
 :doc:`signoff-top-6` (top-eco-4), :doc:`signoff-top-7` (top-eco-5 on the views of
-tile-eco-5) and :doc:`signoff-top-8` (top-eco-5 on those of tile-eco-7).
+tile-eco-5), :doc:`signoff-top-8` (top-eco-5 on those of tile-eco-7) and
+:doc:`signoff-top-9` (top-mend-2 on those of tile-mend-3).
 The mutant checks at both levels are in :doc:`mutants-1` and
 :doc:`mutants-2`, with the tile draw's two survivors in :doc:`mutants-3`, the one-hot read select in :doc:`queue-pointer-1` and the
 reset tests added to the testbench in :doc:`bench-reset-1`. The flat timing
 and clock report of the rebuilt levels are in :doc:`flat-2` and, after the
-top's clock step, :doc:`flat-3`, :doc:`flat-4` and :doc:`flat-5`; the time of each stage is in
+top's clock step, :doc:`flat-3`, :doc:`flat-4`, :doc:`flat-5` and, on the mended layouts,
+:doc:`flat-6`; the time of each stage is in
 :doc:`stage-times-1`.

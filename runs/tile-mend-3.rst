@@ -46,4 +46,14 @@ zero on the extracted wires, so the hold round had nothing to do::
      - 0
 
 The slew figure is the stage's own count on its extracted wires at every
-corner. The whole run on this layout is signoff-tile-8.
+corner. The finish stage then wrote the final database and views from the
+mended one, and its report gives the same timing and the tile's tree::
+
+    ss setup wns 41.7 ps tns 0.0 ps
+    ss hold wns 17.8 ps tns 0.0 ps
+    ff setup wns 184.4 ps tns 0.0 ps
+    ff hold wns 0.4 ps tns 0.0 ps
+    insertion ss flops 10501 pins min 148.8 ps max 208.0 ps spread 59.2 ps mean 187.1 ps
+
+The abstract written from it is byte for byte the one of tile-eco-7, so the
+top needs no new floorplan. The whole run on this layout is signoff-tile-8.

@@ -1,8 +1,8 @@
 .PHONY: handoff test-handoff
 
 HANDOFF ?= build/handoff
-HANDOFF_TILE_RUN ?= tile-eco-7
-HANDOFF_TOP_RUN ?= top-eco-5
+HANDOFF_TILE_RUN ?= tile-mend-3
+HANDOFF_TOP_RUN ?= top-mend-2
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # name in the hand-off, built file, database it was written from, run

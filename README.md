@@ -11,52 +11,55 @@ AHB-Lite register slave. The target is ASAP7 at 1066.7 MHz (937.5 ps).
 
 ![routed top](doc/images/emu_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The
-final layouts are tile-eco-7 and top-eco-5. Flat through both levels every
-check passes: the clock meets the specification at every tile position at
-both corners, 590.0 ps of insertion and 69.2 ps of skew at SS, and every path
-meets setup and hold (flat-5). Both whole `signoff` runs are OPEN, with slew
-alone open. The tile has 28 pins over the limit, the test enables of the
-queue's clock gate copies on one net (signoff-tile-7). The top has two AHB
-input nets over the limit by up to 10.5 ps, and its levels check follows the
-tile's (signoff-top-8). Every miss stands in `signoff/pending` with its cause.
-The RTL is frozen (see `doc/plan.rst`).
+Both levels pass their whole `signoff` runs on the final layouts,
+tile-mend-3 and top-mend-2: SIGNOFF PASS at `emu_tile` (signoff-tile-8) and
+at `emu` (signoff-top-9). Flat through both levels every check passes. The
+clock meets the specification at every tile position at both corners, with
+590.2 ps of insertion and 69.4 ps of skew at SS, and every path meets setup
+and hold (flat-6). The design is still **not signed off**, and release 1.0
+has not been made, because `make signoff` has not run once from a clean
+checkout. That run takes about 15 h on this machine, well over what one
+session allows (the stage times of stage-times-1 with the longer tile ECO of
+tile-eco-7 and the mend stages of tile-mend-3 and top-mend-2).
+`signoff/pending` holds one row, a fault of the command's early run (see
+Tools). The RTL is frozen (see `doc/plan.rst`).
 
 ## Targets and results
 
 The first full pass is tile-eco-2 and top-eco-1 with their whole runs
 (signoff-tile-3, signoff-top-4), built from commit 51c31cc. The final layouts
-are tile-eco-7 and top-eco-5 with their whole runs (signoff-tile-7,
-signoff-top-8): both levels routed with the scripts of commit ce57fc4 and the
-read select in its loop form (commit 4b166cc, runs tile-route-4 and
-top-route-3), and both ECOs with the stage of commit 72e8d79. The top's ECO
-ran on the tile views of tile-eco-5, and its finish stage was run again to
-merge the GDS of tile-eco-7. The two tiles have the same abstract, and the
-flat checks and the top's whole run were made on tile-eco-7. The top's tree
-was built against the tile's tree-stage clock report, which its ECO's clock
-step then corrects. `make signoff` from a clean checkout has not been run
-(about 11 h before this pass's longer tile ECO, run stage-times-1).
+are tile-mend-3 and top-mend-2 with their whole runs (signoff-tile-8,
+signoff-top-9). Both levels were routed with the scripts of commit ce57fc4
+and the read select in its loop form (commit 4b166cc, runs tile-route-4 and
+top-route-3). Both ECOs ran the stage of commit 72e8d79 (tile-eco-7,
+top-eco-5), and the mend stage of commits fe4cb48 (tile) and 8d69e1e (top)
+then closed the slew that the ECOs left on the routed databases. The top's
+ECO and mend were timed on earlier tile views, and its finish stage merged
+the GDS of tile-mend-3. The tile's abstract is the same in all of them, and
+the flat checks and the top's whole run were made on tile-mend-3. The top's
+tree was built against the tile's tree-stage clock report, which its ECO's
+clock step then corrects.
 
 | target | specification | first full pass | final layouts | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +34.7 ps, top +1.4 ps, flat +1.4 ps | signoff-tile-7, signoff-top-8, flat-5 |
-| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +4.6 ps, flat +0.2 ps | signoff-tile-7, signoff-top-8, flat-5 |
-| insertion, flat | at most 595 ps | 602.0 to 727.5 ps at SS (missed) | 520.8 to 590.0 ps at SS, 429.7 ps at FF | flat-5 |
-| skew, flat | at most 100 ps | 125.6 ps at SS (missed), 97.9 ps at FF | 69.2 ps at SS, 52.0 ps at FF | flat-5 |
-| slew | at most 320 ps | tile 183 pins, top 25 pins over | tile 28 pins over (worst 388.3 ps), top 2 pins (330.5 ps) | signoff-tile-7, signoff-top-8 |
-| throughput | at least 666 edges per 1000 cycles | 666 | 666 | signoff-tile-7 |
-| tile cells | planned 54,000 (estimate 27,000) | 44,027 | 42,208 | signoff-tile-7 |
+| core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +36.2 ps, top +1.4 ps, flat +1.4 ps | signoff-tile-8, signoff-top-9, flat-6 |
+| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | signoff-tile-8, signoff-top-9, flat-6 |
+| insertion, flat | at most 595 ps | 602.0 to 727.5 ps at SS (missed) | 520.8 to 590.2 ps at SS, 429.7 ps at FF | flat-6 |
+| skew, flat | at most 100 ps | 125.6 ps at SS (missed), 97.9 ps at FF | 69.4 ps at SS, 52.0 ps at FF | flat-6 |
+| slew | at most 320 ps | tile 183 pins, top 25 pins over | none over, worst tile 313.6 ps, top 319.5 ps | signoff-tile-8, signoff-top-9 |
+| throughput | at least 666 edges per 1000 cycles | 666 | 666 | signoff-tile-8 |
+| tile cells | planned 54,000 (estimate 27,000) | 44,027 | 42,208 | signoff-tile-8 |
 | top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | same RTL | synthesis-1 |
-| starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | tile-cts-3, `make metrics` (flat-5) |
-| die outline | frozen at RTL freeze | 621.648 x 310.770 um, tile 142.938 x 133.920 um (19,142 um²) | same, tile goal 19,150 um² met | signoff-tile-7 |
-| channels between tiles | at most 12 um | 9.990 um | 9.990 um | `make metrics` (flat-5) |
-| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | `make metrics` (flat-5) |
-| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | `make metrics` (flat-5) |
-| testbench coverage | 90% of lines and branches | 99.2% lines, 99.2% branches (tile) | 99.2%, 99.2% (tile) | signoff-tile-7 |
-| mutants | 85% of 30, 70% of 20 in control | tile draw 29 of 30 and 18 of 20 | tile draw 96.7% and 95%, top draw 100% and 90% | signoff-tile-7, signoff-top-8 |
-| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-5) |
-| routing | no violation | tile 0, top 0 | tile 0, top 0 | tile-eco-7, top-eco-5 |
-| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | signoff-tile-7, signoff-top-8 |
+| starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | tile-cts-3, `make metrics` (flat-6) |
+| die outline | frozen at RTL freeze | 621.648 x 310.770 um, tile 142.938 x 133.920 um (19,142 um²) | same, goals 193,200 um² and 19,150 um² met | signoff-tile-8, signoff-top-9 |
+| channels between tiles | at most 12 um | 9.990 um | 9.990 um | `make metrics` (flat-6) |
+| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | `make metrics` (flat-6) |
+| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | `make metrics` (flat-6) |
+| testbench coverage | 90% of lines and branches | 99.2% lines, 99.2% branches (tile) | 99.2%, 99.2% (tile) | signoff-tile-8 |
+| mutants | 85% of 30, 70% of 20 in control | tile draw 29 of 30 and 18 of 20 | tile draw 96.7% and 95%, top draw 100% and 90% | signoff-tile-8, signoff-top-9 |
+| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-6) |
+| routing | no violation | tile 0, top 0 | tile 0, top 0 | tile-mend-3, top-mend-2 |
+| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | signoff-tile-8, signoff-top-9 |
 
 The run records are in `runs/` (table in `runs/index.rst`), the
 specification in `doc/` (start with `doc/plan.rst` and `doc/interface.rst`),
@@ -72,7 +75,8 @@ which the project needs and does not contain; only `SIGNOFF PASS` from it
 counts as signed off. One item stands open against the command itself: its
 early run judges the scan ports' exceptions on the placed tile, whose chains
 are stitched only at the tree stage, although it is documented to leave that
-out while chains are unstitched (the `tool:` row in `signoff/pending`). The
+out while chains are unstitched (the `tool:` row in `signoff/pending`, which
+the early run of version 1.6d still fails on the tile of this layout). The
 whole run judges them on the stitched layout, and the flat check
 (`make flat-timing`) proves that the scan inputs reach only scan inputs of
 flops.
@@ -82,9 +86,10 @@ flops.
     make ci                  # the test command: model checks, testbench at both levels with
                              # coverage and mutants, four-state reset check, tile flow through
                              # global placement with its checks, early sign-off runs
-    make tile-final          # the tile to GDS through its ECO (tile-abstract for its LEF and
-                             # Liberty views)
-    make top-final           # the top to GDS through its ECO, on the tile's final views
+    make tile-final          # the tile to GDS through its ECO and mend stages (tile-abstract
+                             # for its LEF and Liberty views)
+    make top-final           # the top to GDS through its ECO and mend stages, on the tile's
+                             # final views
     make handoff             # the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
                              # and FF, netlists, SPEF, SDC) in build/handoff with a listing
     make signoff             # both levels from a clean checkout to GDS, the signoff command at
