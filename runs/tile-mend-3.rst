@@ -6,7 +6,10 @@ fe4cb48 on the routed database of tile-eco-7. The stage's mirror list held
 the one cell at whose scan enable pin the router had stopped in tile-mend-1
 and tile-mend-2 (``u_queue.g_entry\[6\].stored\[76\]$_DFF_P_``), written in
 the form that the stage writes it itself after such a stop, so the first
-attempt of make's loop was not run again::
+attempt of make's loop was not run again. The stage's own writing of the list
+after a stop, and make's loop that runs the stage again, have therefore not
+yet run on a real stop; tile-mend-1 and tile-mend-2 stopped under the earlier
+forms of the stage::
 
     mend: 28 pins over the slew limit on the ECO's extracted wires
     eco: 1 drivers resized, 8 buffers and 0 port nets spaced of 1 nets over the slew limit on extracted wires
