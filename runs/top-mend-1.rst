@@ -11,8 +11,11 @@ them again. In top-eco-5 the same rule without the flag was not held::
     eco: 0 drivers resized, 0 buffers and 2 port nets spaced of 2 nets over the slew limit on extracted wires
     mend: 2 nets changed, legalization moved 0 instances
 
-The route took 45 min in two passes over the whole die (1 and 0
-violations). On the extracted wires no pin is over the slew limit, so the
+Before it, a trial on a copy of the ECO's database set the same flag and
+routed the two nets at four threads. Its first pass ended with one
+violation after 39 min, and it was stopped in its second pass to run this
+stage instead, with no database written. The route took 45 min in two
+passes over the whole die (1 and 0 violations). On the extracted wires no pin is over the slew limit, so the
 router holds a hard rule. The two nets now run apart, and ``ahb_hwdata[3]``
 loads its port with 10.3 fF in all at FF, where it had carried about 20 fF of
 coupling alone (top-eco-5).
