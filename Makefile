@@ -35,7 +35,7 @@ define logged
 endef
 
 .PHONY: all synth floorplan pdn place abstract
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-mend tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-mend tile-final tile-abstract tile-early
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-mend top-final top-abstract
 .PHONY: ci ci-tile model-test bench-tile bench-top coverage-top check-reset-x test-check-reset-x check-floorplan check-floorplan-top test-check-floorplan test-flow-checks early-tile early-top
 .PHONY: clean-tile clean-top signoff signoff-tile signoff-top
@@ -129,6 +129,26 @@ $(TILE)/emu_tile_ff.lib: $(TILE_ABSTRACT_SCRIPTS) $(ABSTRACT_SOURCE) $(TILE_SDC)
 $(TILE)/emu_tile_tt.lib: $(TILE_ABSTRACT_SCRIPTS) $(ABSTRACT_SOURCE) $(TILE_SDC)
 	$(call logged,$(TILE_ENV) CORNERS=tt ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/8_abstract.tcl,$(TILE)/logs/8_abstract_tt.log)
 
+# early views from the tree stage
+# the top is floorplanned, placed and routed on views of the tile written once its tree is built,
+# so that it runs beside the tile's route and ECO. the abstract covers the frozen outline and is
+# the same at every stage, and the top's ECO times the top again on the final views
+TILE_EARLY := $(TILE)/early
+TILE_EARLY_VIEWS := $(TILE_EARLY)/emu_tile.lef $(TILE_EARLY)/emu_tile_ss.lib $(TILE_EARLY)/emu_tile_tt.lib \
+  $(TILE_EARLY)/emu_tile_ff.lib
+TILE_EARLY_ENV := $(TILE_ENV) RESULTS=$(TILE_EARLY) ABSTRACT_SOURCE=$(TILE)/5_cts.odb
+
+tile-early: $(TILE_EARLY_VIEWS)
+
+$(TILE_EARLY)/emu_tile_ss.lib $(TILE_EARLY)/emu_tile.lef &: $(TILE_ABSTRACT_SCRIPTS) $(TILE)/5_cts.odb $(TILE_SDC)
+	$(call logged,$(TILE_EARLY_ENV) CORNERS=ss $(OPENROAD) flow/8_abstract.tcl,$(TILE_EARLY)/logs/8_abstract_ss.log)
+
+$(TILE_EARLY)/emu_tile_ff.lib: $(TILE_ABSTRACT_SCRIPTS) $(TILE)/5_cts.odb $(TILE_SDC)
+	$(call logged,$(TILE_EARLY_ENV) CORNERS=ff $(OPENROAD) flow/8_abstract.tcl,$(TILE_EARLY)/logs/8_abstract_ff.log)
+
+$(TILE_EARLY)/emu_tile_tt.lib: $(TILE_ABSTRACT_SCRIPTS) $(TILE)/5_cts.odb $(TILE_SDC)
+	$(call logged,$(TILE_EARLY_ENV) CORNERS=tt $(OPENROAD) flow/8_abstract.tcl,$(TILE_EARLY)/logs/8_abstract_tt.log)
+
 clean-tile:
 	rm -rf $(TILE)/2_* $(TILE)/3_* $(TILE)/4_* $(TILE)/5_* $(TILE)/6_* $(TILE)/objects $(TILE)/emu_tile* $(TILE)/logs $(TILE)/reports
 
@@ -151,18 +171,19 @@ top-abstract: $(TOP)/emu.lef $(TOP)/emu_ss.lib $(TOP)/emu_tt.lib $(TOP)/emu_ff.l
 $(TOP)/1_synth.v: flow/synth.tcl flow/synth_files.mk $(emu_RTL)
 	$(call logged,DESIGN=emu RTL_FILES="$(emu_RTL)" $(YOSYS) -c flow/synth.tcl,$(TOP)/logs/1_synth.log)
 
-$(TOP)/2_floorplan.odb: flow/emu/2_floorplan.tcl $(TOP_SCRIPTS) $(TOP)/1_synth.v $(TOP_VIEWS) constraints/emu.func.sdc $(SCAN_SWAP)
-	$(call logged,$(OPENROAD) $<,$(TOP)/logs/2_floorplan.log)
+$(TOP)/2_floorplan.odb: flow/emu/2_floorplan.tcl $(TOP_SCRIPTS) $(TOP)/1_synth.v $(TILE_EARLY_VIEWS) constraints/emu.func.sdc $(SCAN_SWAP)
+	$(call logged,TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/2_floorplan.log)
 
 $(TOP)/3_pdn.odb: flow/emu/3_pdn.tcl $(TOP_SCRIPTS) $(TOP)/2_floorplan.odb
-	$(call logged,$(OPENROAD) $<,$(TOP)/logs/3_pdn.log)
+	$(call logged,TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/3_pdn.log)
 
 $(TOP)/4_place.odb: flow/emu/4_place.tcl $(TOP_SCRIPTS) $(TOP)/3_pdn.odb
-	$(call logged,QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/4_place.log)
+	$(call logged,TILE_VIEWS=$(TILE_EARLY) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/4_place.log)
 
-# the top's flops are delayed to the tile flops' insertion, which the tile's clock report gives for
-# the database that its views were written from
-TILE_CLOCK_REPORT ?= $(TILE)/reports/$(basename $(notdir $(ABSTRACT_SOURCE))).rpt
+# the top's flops are delayed to the tile flops' insertion. the tree stage takes it from the tile's
+# tree report, the one its views were written from, and the ECO from the tile's final report
+TILE_TREE_REPORT := $(TILE)/reports/5_cts.rpt
+TILE_CLOCK_REPORT ?= $(TILE)/reports/6_final.rpt
 TOP_ENV := DESIGN=emu RESULTS=$(TOP) REPORTS=$(TOP)/reports SDC=constraints/emu.func.sdc
 TOP_LEVEL_SCRIPTS := flow/emu/views.tcl $(TOP_SCRIPTS)
 TOP_PICTURE := doc/images/emu_routed.png
@@ -172,20 +193,21 @@ signoff/emu_bumps.toml: flow/emu/bumps.tcl $(TOP)/3_pdn.odb
 	$(call logged,BUMP_SOURCE=$(TOP)/3_pdn.odb BUMP_FILE=$@ $(OPENROAD) flow/emu/bumps.tcl,$(TOP)/logs/bumps.log)
 
 $(TOP)/5_1_tree.odb: flow/emu/5_cts.tcl flow/scan_stitch.tcl $(TOP_SCRIPTS) $(TOP)/4_place.odb \
-  constraints/emu.func.sdc $(TILE_CLOCK_REPORT)
-	$(call logged,TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/5_1_tree.log)
+  constraints/emu.func.sdc $(TILE_TREE_REPORT)
+	$(call logged,TILE_VIEWS=$(TILE_EARLY) TILE_CLOCK_REPORT=$(TILE_TREE_REPORT) $(OPENROAD) $<,$(TOP)/logs/5_1_tree.log)
 
 $(TOP)/5_cts.odb: flow/emu/5_2_repair.tcl flow/emu/clock_report.tcl $(TOP_SCRIPTS) $(TOP)/5_1_tree.odb constraints/emu.func.sdc
-	$(call logged,$(OPENROAD) $<,$(TOP)/logs/5_cts.log)
+	$(call logged,TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/5_cts.log)
 
 $(TOP)/6_1_groute.odb: flow/6_route.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/5_cts.odb
-	$(call logged,$(TOP_ENV) GLOBAL_ROUTE_ONLY=1 $(OPENROAD) $<,$(TOP)/logs/6_1_groute.log)
+	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_EARLY) GLOBAL_ROUTE_ONLY=1 $(OPENROAD) $<,$(TOP)/logs/6_1_groute.log)
 
 $(TOP)/6_route.odb: flow/6_route.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_1_groute.odb
-	$(call logged,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_route.log)
+	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/6_route.log)
 
 # the ECO's clock step matches the top's flops to the tile insertion again on extracted wires
-$(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb $(TILE_CLOCK_REPORT)
+$(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb $(TOP_VIEWS) \
+  $(TILE_CLOCK_REPORT)
 	$(call logged,$(TOP_ENV) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log)
 
 $(TOP)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb

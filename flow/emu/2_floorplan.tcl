@@ -1,7 +1,7 @@
 source flow/emu/setup.tcl
 
 read_kit_lefs
-read_lef build/emu_tile/emu_tile.lef
+read_lef $tile_views/emu_tile.lef
 read_verilog build/emu/1_synth.v
 link_design emu
 
