@@ -67,11 +67,17 @@ global_route -end_incremental
 set setup_nets [dict merge [changed_nets $before $connections] $spaced_nets]
 set spaced_nets [dict create]
 puts "eco: setup round changed [dict size $setup_nets] nets, legalization moved $setup_moved instances"
-set setup_violations [route_changes $setup_nets $::env(REPORTS)/6_eco_setup_drc.rpt]
 
 # hold is repaired on parasitics extracted from the setup round's wires, because nets the repair
-# has changed have no parasitics left (EST-0027) and hold repair on them placed nothing at the top
-extract_copy setup
+# has changed have no parasitics left (EST-0027) and hold repair on them placed nothing at the top.
+# a round that changed nothing keeps the routed wires and their extraction
+if {[dict size $setup_nets] > 0} {
+  set setup_violations [route_changes $setup_nets $::env(REPORTS)/6_eco_setup_drc.rpt]
+  extract_copy setup
+} else {
+  file copy -force $::env(REPORTS)/6_route_drc.rpt $::env(REPORTS)/6_eco_setup_drc.rpt
+  set setup_violations [drc_count $::env(REPORTS)/6_eco_setup_drc.rpt]
+}
 report_corner_timing $::env(REPORTS)/6_eco_setup.rpt
 
 # hold repair
@@ -96,14 +102,21 @@ global_route -end_incremental
 set hold_nets [changed_nets $before $connections]
 puts "eco: hold round changed [dict size $hold_nets] nets, legalization moved $hold_moved instances"
 set drc_report $::env(REPORTS)/6_eco_drc.rpt
-set hold_violations [route_changes $hold_nets $::env(REPORTS)/6_eco_hold_drc.rpt]
+if {[dict size $hold_nets] > 0} {
+  set hold_violations [route_changes $hold_nets $::env(REPORTS)/6_eco_hold_drc.rpt]
+} else {
+  file copy -force $::env(REPORTS)/6_eco_setup_drc.rpt $::env(REPORTS)/6_eco_hold_drc.rpt
+  set hold_violations $setup_violations
+}
 set violations $hold_violations
 
 # closing round
 # the hold round's own changes are timed on their extracted wires. hold endpoints under zero and
 # nets over the slew limit are mended and routed once more, because the hold round at the top
 # left -0.8 ps on an AHB input and two slew pins on port nets after its route (run top-eco-4)
-extract_copy hold
+if {[dict size $hold_nets] > 0} {
+  extract_copy hold
+}
 report_corner_timing $::env(REPORTS)/6_eco_hold.rpt
 set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]]
 unset_case_analysis [get_ports scan_en]

@@ -323,6 +323,16 @@ set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_EN
 # again. a second
 # route in the same session after such a stop left 149 violations that no pass worked on (run
 # tile-mend-2)
+proc drc_count {drc_report} {
+  if {![file exists $drc_report]} {
+    utl::error FLW 74 "the router wrote no report to $drc_report"
+  }
+  set report [open $drc_report r]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $violations
+}
+
 proc route_changes {nets drc_report} {
   global end_iteration
   dict for {name net} $nets {
@@ -344,13 +354,7 @@ proc route_changes {nets drc_report} {
     }
     error $message
   }
-  if {![file exists $drc_report]} {
-    utl::error FLW 74 "the router wrote no report to $drc_report"
-  }
-  set report [open $drc_report r]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  return $violations
+  return [drc_count $drc_report]
 }
 
 # cells of the mirror list
