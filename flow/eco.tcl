@@ -137,7 +137,9 @@ proc legalize {before} {
 # driver itself is slow, and otherwise a buffer beside each 20 um square of its loads. a level
 # that sets eco_slew_mend to driver mends every such net at its driver alone, by the strongest
 # equivalent cell of at most three times the drive, or by a buffer where there is none, and takes a
-# second pass over what is left. the split mode of the mend stage takes the stronger driver and
+# second pass over what is left. a driver of drive 6 or more with no stronger equivalent is left as
+# it is, because the buffer would be weaker than the driver it relieves (a BUFx6f behind a BUFx24
+# on the tile, run tile-eco-7), and its net is left to the split. the split mode of the mend stage takes the stronger driver and
 # the buffers beside the loads together, because a net whose wire is long no single driver closes.
 # a net driven by a port gets one free track beside it on every layer and is routed again. the
 # top's AHB ports lie above the channel between two tiles, where no row is free, and the two AHB
@@ -221,6 +223,7 @@ proc mend_slew {mode} {
     }
     set buffers 0
     set resized 0
+    set left 0
     dict for {name entry} $nets {
       lassign $entry net limit
       set driver [$net getFirstOutput]
@@ -245,6 +248,10 @@ proc mend_slew {mode} {
           replace_cell [$inst getName] $stronger
           incr resized
           if {$mode eq "driver"} continue
+        } elseif {$mode eq "driver" && [regexp {x(\d+)[a-z]*_ASAP7} [[$inst getMaster] getName] -> drive] &&
+                  $drive >= 6} {
+          incr left
+          continue
         }
       }
       set groups [dict create]
@@ -280,7 +287,7 @@ proc mend_slew {mode} {
         incr mend_count
       }
     }
-    puts "eco: $resized drivers resized, $buffers buffers and [dict size $::spaced_nets] port nets spaced of [dict size $nets] nets over the slew limit on extracted wires"
+    puts "eco: $resized drivers resized, $buffers buffers, $left strong drivers left and [dict size $::spaced_nets] port nets spaced of [dict size $nets] nets over the slew limit"
   }
 }
 
