@@ -60,6 +60,7 @@ if {$global_only} {
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $route_hold_margin
   set_case_analysis 0 [get_ports scan_en]
+  mend_hold
   kit_dont_use {L}
   set moved [legalize $before]
   global_route -end_incremental
