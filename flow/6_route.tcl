@@ -28,43 +28,30 @@ if {$global_only} {
   estimate_parasitics -global_routing
   report_corner_timing $::env(REPORTS)/6_1_1_groute.rpt
 
-  # repair on the global route
+  # slew repair on the global route
   # the global route's wires predict the extracted ones far better than placement does. of the
   # tile's 735 input pins over 320 ps once routed and extracted, placement put 414 under 200 ps and
-  # the global route 550 over 320 ps and 150 more over 280 ps (tile-route-4). slew, setup and hold
-  # are repaired here with margins, so that the ECO after the detailed route has little to route
-  # again. repair_design is left to that ECO, because on the tile it took about 30 min to find
-  # nearly nothing on these wires
-  set before [placement_snapshot]
-  global_route -start_incremental
-
-  # slew with a 20% margin on the kit's limit
-  # the case on scan_en is lifted, as in the ECO, so that the test enable nets are seen
+  # the global route 550 over 320 ps and 150 more over 280 ps (tile-route-4). the nets over 80% of
+  # the kit's limit are therefore found on these wires and mended before the detailed route, so
+  # that the ECO after it has little to route again. the case on scan_en is lifted, as in the ECO,
+  # so that the test enable nets are seen.
+  # the edits themselves are made on placement estimates. on global-route parasitics each inserted
+  # buffer routed its nets again at once, over a minute a buffer on the tile, so the changed nets
+  # are routed together at the end instead. setup and hold are left to the ECO on extracted wires
   set slew_limit 320
   unset_case_analysis [get_ports scan_en]
   set_max_transition [expr {0.8 * $slew_limit}] [current_design]
-  mend_slew split
+  set violators [slew_violators]
   set_max_transition $slew_limit [current_design]
+  estimate_parasitics -placement
+  set before [placement_snapshot]
+  global_route -start_incremental
+  detailed_placement
+  mend_slew split $violators
   set_case_analysis 0 [get_ports scan_en]
-
-  # setup and hold, func then shift
-  # the margins cover what the router adds on the tile (-38.3 ps setup at SS on the global route
-  # against -44.0 ps extracted, +0.9 against -5.9 ps hold at FF, tile-route-4)
-  set route_setup_margin 15
-  set route_hold_margin 15
-  kit_dont_use {L SL}
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-  kit_dont_use {L}
-  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-  repair_timing -hold -hold_margin $route_hold_margin
-  set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $route_hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  mend_hold
-  kit_dont_use {L}
   set moved [legalize $before]
   global_route -end_incremental
-  puts "route: [dict size $spaced_nets] port nets spaced, legalization moved $moved instances"
+  puts "route: [dict size $violators] pins over [expr {0.8 * $slew_limit}] ps, [dict size $spaced_nets] port nets spaced, legalization moved $moved instances"
 
   # a port net over the limit keeps its free track as a hard rule, because the router kept two of
   # the top's AHB nets side by side under the soft rule (run top-eco-5)

@@ -211,12 +211,15 @@ proc stronger_cell {master} {
 }
 
 set mend_count 0
-proc mend_slew {mode} {
+proc mend_slew {mode {violators ""}} {
   global mend_count
   set passes [expr {$mode eq "driver" ? 2 : 1}]
   for {set pass 0} {$pass < $passes} {incr pass} {
+    if {$pass > 0 || $violators eq ""} {
+      set violators [slew_violators]
+    }
     set nets [dict create]
-    dict for {name limit} [slew_violators] {
+    dict for {name limit} $violators {
       set net [sta::sta_to_db_net [[sta_pin $name] net]]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       dict set nets [$net getName] [list $net $limit]
