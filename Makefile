@@ -95,10 +95,15 @@ $(TILE)/4_place.odb: flow/emu_tile/4_place.tcl $(TILE_SCRIPTS) $(TILE)/3_pdn.odb
 $(TILE)/5_cts.odb: flow/emu_tile/5_cts.tcl flow/scan_stitch.tcl flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/4_place.odb $(TILE_SDC)
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/5_cts.log)
 
-$(TILE)/6_1_groute.odb: flow/6_route.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/5_cts.odb
+# slew on a first global route, mended before the global route of the route stage
+$(TILE)/objects/6_1_slew.txt: flow/6_1_slew.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/5_cts.odb
+	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_1_slew.log)
+
+$(TILE)/6_1_groute.odb: flow/6_route.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/5_cts.odb \
+  $(TILE)/objects/6_1_slew.txt
 	$(call logged,$(TILE_ENV) GLOBAL_ROUTE_ONLY=1 $(OPENROAD) $<,$(TILE)/logs/6_1_groute.log)
 
-$(TILE)/6_route.odb: flow/6_route.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_1_groute.odb
+$(TILE)/6_route.odb: flow/6_route.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_1_groute.odb
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_route.log)
 
 # eco on extracted parasitics
@@ -199,10 +204,13 @@ $(TOP)/5_1_tree.odb: flow/emu/5_cts.tcl flow/scan_stitch.tcl $(TOP_SCRIPTS) $(TO
 $(TOP)/5_cts.odb: flow/emu/5_2_repair.tcl flow/emu/clock_report.tcl $(TOP_SCRIPTS) $(TOP)/5_1_tree.odb constraints/emu.func.sdc
 	$(call logged,TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/5_cts.log)
 
-$(TOP)/6_1_groute.odb: flow/6_route.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/5_cts.odb
+$(TOP)/objects/6_1_slew.txt: flow/6_1_slew.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/5_cts.odb
+	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/6_1_slew.log)
+
+$(TOP)/6_1_groute.odb: flow/6_route.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/5_cts.odb $(TOP)/objects/6_1_slew.txt
 	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_EARLY) GLOBAL_ROUTE_ONLY=1 $(OPENROAD) $<,$(TOP)/logs/6_1_groute.log)
 
-$(TOP)/6_route.odb: flow/6_route.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_1_groute.odb
+$(TOP)/6_route.odb: flow/6_route.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_1_groute.odb
 	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/6_route.log)
 
 # the ECO's clock step matches the top's flops to the tile insertion again on extracted wires

@@ -11,53 +11,40 @@ kit_dont_use {L}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 if {$global_only} {
-  # global route
-  # M2 and M3 keep more of their tracks in reserve. with an even reserve the router filled them to
-  # half and left M5 and M6 nearly empty, and long nets on those two layers cost the tile up to
-  # 230 ps at SS
-  set_global_routing_layer_adjustment $signal_layers 0.2
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.4
-  # the router stops with GRT-0116 while any edge is over capacity, so a run that ends here has
-  # no overflow
-  global_route -congestion_iterations 100 -verbose \
-    -congestion_report_file $::env(REPORTS)/6_1_congestion.rpt
-
-  global_connect
-  check_supply_pins
-  estimate_parasitics -global_routing
-  report_corner_timing $::env(REPORTS)/6_1_1_groute.rpt
-
-  # slew repair on the global route
-  # the global route's wires predict the extracted ones far better than placement does. of the
-  # tile's 735 input pins over 320 ps once routed and extracted, placement put 414 under 200 ps and
-  # the global route 550 over 320 ps and 150 more over 280 ps (tile-route-4). the nets over 80% of
-  # the kit's limit are therefore found on these wires and mended before the detailed route, so
-  # that the ECO after it has little to route again. the case on scan_en is lifted, as in the ECO,
-  # so that the test enable nets are seen.
-  # the edits themselves are made on placement estimates. on global-route parasitics each inserted
-  # buffer routed its nets again at once, over a minute a buffer on the tile, so the changed nets
-  # are routed together at the end instead. setup and hold are left to the ECO on extracted wires
-  set slew_limit 320
-  unset_case_analysis [get_ports scan_en]
-  set_max_transition [expr {0.8 * $slew_limit}] [current_design]
-  set violators [slew_violators]
-  set_max_transition $slew_limit [current_design]
-  estimate_parasitics -placement
-  set before [placement_snapshot]
-  global_route -start_incremental
-  detailed_placement
-  mend_slew split $violators
-  set_case_analysis 0 [get_ports scan_en]
-  set moved [legalize $before]
-  global_route -end_incremental
-  puts "route: [dict size $violators] pins over [expr {0.8 * $slew_limit}] ps, [dict size $spaced_nets] port nets spaced, legalization moved $moved instances"
+  # slew mend before the global route
+  # the nets of the pins that the first global route put over the limit (6_1_slew.tcl) are mended
+  # here, before any parasitics are estimated in this session. on global-route parasitics each
+  # inserted buffer routed its nets again at once, over a minute a buffer on the tile, and the
+  # resizer stopped with EST-0104 on placement estimates taken after a global route
+  set violators [dict create]
+  set file [open $::env(RESULTS)/objects/6_1_slew.txt r]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      dict set violators {*}$line
+    }
+  }
+  close $file
+  set moved 0
+  if {[dict size $violators] > 0} {
+    set before [placement_snapshot]
+    detailed_placement
+    unset_case_analysis [get_ports scan_en]
+    mend_slew split $violators
+    set_case_analysis 0 [get_ports scan_en]
+    set moved [legalize $before]
+  }
+  puts "route: [dict size $violators] pins mended, [dict size $spaced_nets] port nets spaced, legalization moved $moved instances"
 
   # a port net over the limit keeps its free track as a hard rule, because the router kept two of
   # the top's AHB nets side by side under the soft rule (run top-eco-5)
   if {[dict size $spaced_nets] > 0} {
     [port_spacing_rule] setHardSpacing 1
   }
+
+  # global route
+  route_globally $::env(REPORTS)/6_1_congestion.rpt
+  global_connect
+  check_supply_pins
   estimate_parasitics -global_routing
   report_corner_timing $::env(REPORTS)/6_1_groute.rpt
   report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} \

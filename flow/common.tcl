@@ -43,6 +43,22 @@ proc make_kit_tracks {} {
   source $platform_dir/openRoad/make_tracks.tcl
 }
 
+# global route
+# M2 and M3 keep more of their tracks in reserve. with an even reserve the router filled them to
+# half and left M5 and M6 nearly empty, and long nets on those two layers cost the tile up to
+# 230 ps at SS. the router stops with GRT-0116 while any edge is over capacity, so a run that ends
+# here has no overflow
+proc route_globally {congestion_report} {
+  global signal_layers
+  set_global_routing_layer_adjustment $signal_layers 0.2
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion_report
+}
+
+# the kit's default max_transition, in ps
+set kit_slew_limit 320
+
 # clock wires are estimated on M5, where the trees run (19 ohm/um against the platform's 51)
 proc set_kit_rc {} {
   global platform_dir

@@ -321,18 +321,33 @@ proc mend_hold {} {
 }
 
 # incremental route
-# only the changed nets lose their wires. the router keeps every net that still has wires through
-# its first three passes, routes the others along their guides, and later rips up only near its
-# markers. its first pass still checks the whole die, so on the tile a round of 35 changed nets
-# took 86 minutes at four threads, 35 of them in that pass (run tile-eco-3)
+# only the changed nets lose their wires. the router keeps every net that still has wires, routes
+# the others along their guides, and later rips up only near its markers. its own schedule runs
+# the first three passes over the whole die in incremental mode, and each took 17 min on the tile
+# and 22 min on the top however few nets changed (runs tile-mend-3, top-mend-2). the route here
+# takes the first pass in incremental mode and then the marker passes of the router's schedule
+# from its fourth pass on, which skip the parts of the die without markers. on the tile, after 16
+# nets had lost their wires, they took 2.5 min where the second whole pass had taken 17 (run
+# route-steps-1). each step is size, offset, maze iterations, DRC, marker and fixed-shape costs,
+# marker decay and rip-up mode (0 markers, 1 all, 2 near markers), with the router's shape cost 8
+# and marker cost 32
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+set route_steps {
+  {7  0 8  8 32  16 0.95 0} {7 -1 8  8 32  16 0.95 0} {7 -2 8  8 32  16 0.95 0} {7 -3 8  8 32  16 0.95 0}
+  {7 -4 8  8 32  16 0.95 0} {7 -5 8  8 32  16 0.95 0} {7 -6 8  8 32  16 0.95 0} {7  0 8 16 32  24 0.95 0}
+  {7 -1 8 16 32  24 0.95 0} {7 -2 8 16 32  24 0.95 0} {7 -3 8 16 32  24 0.95 0} {7 -4 8 16 32  24 0.95 0}
+  {7 -5 8 16 32  32 0.95 0} {7 -6 8 16 32  32 0.95 0} {7 -3 8  8 32  32 0.95 1} {7  0 8 32 32  32 0.95 0}
+  {7 -1 8 32 32  32 0.95 0} {7 -2 8 32 32  80 0.95 0} {7 -3 8 32 32  80 0.95 0} {7 -4 8 32 32  80 0.95 0}
+  {7 -5 8  8 32  80 0.95 2} {7 -6 8 32 32  80 0.95 0} {5 -2 8  8 32  80 0.95 1} {7  0 8 64 64  80 0.95 0}
+  {7 -1 8 64 64  80 0.95 0} {7 -2 8 64 64  80 0.95 0} {7 -3 8 64 64  80 0.95 0} {7 -4 8  8 32 400 0.95 2}
+  {7 -5 8 64 64 400 0.95 0} {7 -6 8 64 64 400 0.95 0} {3 -1 8  8 32 400 0.95 1}
+}
 
 # a pin that the router finds no access point for stops the route (DRT-1231), on the tile at the
 # scan enable pin of a flop that no change had touched (runs tile-eco-6, tile-mend-1). its cell is
 # added to the stage's mirror list (mirror_list), which the mend stage reads when make runs it
-# again. a second
-# route in the same session after such a stop left 149 violations that no pass worked on (run
-# tile-mend-2)
+# again. a second route in the same session after such a stop left 149 violations that no pass
+# worked on (run tile-mend-2)
 proc drc_count {drc_report} {
   if {![file exists $drc_report]} {
     utl::error FLW 74 "the router wrote no report to $drc_report"
@@ -353,7 +368,17 @@ proc route_changes {nets drc_report} {
   }
   file delete $drc_report
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
+  set failed [catch {
+    detailed_route -output_drc $drc_report -verbose 1 -single_step_dr
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set pass 1
+    foreach step $::route_steps {
+      if {[detailed_route_num_drvs] == 0 || $pass >= $end_iteration} break
+      drt::step_dr {*}$step 0
+      incr pass
+    }
+    drt::step_end
+  } message]
   set log [utl::teeStringEnd]
   if {$failed} {
     if {[info exists ::mirror_list] &&

@@ -4,6 +4,10 @@ source flow/emu/setup.tcl
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# the top's global route is mended from the limit itself. from 80% it put 1,211 pins over, 854 of
+# them tile inputs on the spine's long buses, which all passed once routed (top-mend-2)
+set route_slew_share 1.0
+
 proc set_level_rc {} {
   set_top_rc
 }
