@@ -35,7 +35,7 @@ define logged
 endef
 
 .PHONY: all synth floorplan pdn place abstract
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-mend tile-final tile-abstract tile-early
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-mend tile-final tile-abstract tile-early tile-routed
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-mend top-final top-abstract
 .PHONY: ci ci-tile model-test bench-tile bench-top coverage-top check-reset-x test-check-reset-x check-floorplan check-floorplan-top test-check-floorplan test-flow-checks early-tile early-top
 .PHONY: clean-tile clean-top signoff signoff-tile signoff-top
@@ -154,8 +154,30 @@ $(TILE_EARLY)/emu_tile_ff.lib: $(TILE_ABSTRACT_SCRIPTS) $(TILE)/5_cts.odb $(TILE
 $(TILE_EARLY)/emu_tile_tt.lib: $(TILE_ABSTRACT_SCRIPTS) $(TILE)/5_cts.odb $(TILE_SDC)
 	$(call logged,$(TILE_EARLY_ENV) CORNERS=tt $(OPENROAD) flow/8_abstract.tcl,$(TILE_EARLY)/logs/8_abstract_tt.log)
 
+# views from the route stage
+# the top's ECO times the top on the routed tile, so that it runs beside the tile's ECO. the tile's
+# ECO changes neither its tree nor its abstract, and the top's mend stage times the top again on
+# the final views
+TILE_ROUTED := $(TILE)/routed
+TILE_ROUTED_VIEWS := $(TILE_ROUTED)/emu_tile.lef $(TILE_ROUTED)/emu_tile_ss.lib $(TILE_ROUTED)/emu_tile_tt.lib \
+  $(TILE_ROUTED)/emu_tile_ff.lib
+TILE_ROUTED_ENV := $(TILE_ENV) RESULTS=$(TILE_ROUTED) ABSTRACT_SOURCE=$(TILE)/6_route.odb
+
+tile-routed: $(TILE_ROUTED_VIEWS)
+
+$(TILE_ROUTED)/emu_tile_ss.lib $(TILE_ROUTED)/emu_tile.lef $(TILE_ROUTED)/clock.rpt &: $(TILE_ABSTRACT_SCRIPTS) \
+  flow/emu_tile/clock_report.tcl $(TILE)/6_route.odb $(TILE_SDC)
+	$(call logged,$(TILE_ROUTED_ENV) CORNERS=ss CLOCK_REPORT=$(TILE_ROUTED)/clock.rpt $(OPENROAD) flow/8_abstract.tcl,$(TILE_ROUTED)/logs/8_abstract_ss.log)
+
+$(TILE_ROUTED)/emu_tile_ff.lib: $(TILE_ABSTRACT_SCRIPTS) $(TILE)/6_route.odb $(TILE_SDC)
+	$(call logged,$(TILE_ROUTED_ENV) CORNERS=ff $(OPENROAD) flow/8_abstract.tcl,$(TILE_ROUTED)/logs/8_abstract_ff.log)
+
+$(TILE_ROUTED)/emu_tile_tt.lib: $(TILE_ABSTRACT_SCRIPTS) $(TILE)/6_route.odb $(TILE_SDC)
+	$(call logged,$(TILE_ROUTED_ENV) CORNERS=tt $(OPENROAD) flow/8_abstract.tcl,$(TILE_ROUTED)/logs/8_abstract_tt.log)
+
 clean-tile:
-	rm -rf $(TILE)/2_* $(TILE)/3_* $(TILE)/4_* $(TILE)/5_* $(TILE)/6_* $(TILE)/objects $(TILE)/emu_tile* $(TILE)/logs $(TILE)/reports
+	rm -rf $(TILE)/2_* $(TILE)/3_* $(TILE)/4_* $(TILE)/5_* $(TILE)/6_* $(TILE)/objects $(TILE)/emu_tile* $(TILE)/logs $(TILE)/reports \
+	  $(TILE_EARLY) $(TILE_ROUTED)
 
 # top
 TOP := build/emu
@@ -186,9 +208,9 @@ $(TOP)/4_place.odb: flow/emu/4_place.tcl $(TOP_SCRIPTS) $(TOP)/3_pdn.odb
 	$(call logged,TILE_VIEWS=$(TILE_EARLY) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/4_place.log)
 
 # the top's flops are delayed to the tile flops' insertion. the tree stage takes it from the tile's
-# tree report, the one its views were written from, and the ECO from the tile's final report
+# tree report and the ECO from the routed tile's, the ones its views were written from
 TILE_TREE_REPORT := $(TILE)/reports/5_cts.rpt
-TILE_CLOCK_REPORT ?= $(TILE)/reports/6_final.rpt
+TILE_CLOCK_REPORT ?= $(TILE_ROUTED)/clock.rpt
 TOP_ENV := DESIGN=emu RESULTS=$(TOP) REPORTS=$(TOP)/reports SDC=constraints/emu.func.sdc
 TOP_LEVEL_SCRIPTS := flow/emu/views.tcl $(TOP_SCRIPTS)
 TOP_PICTURE := doc/images/emu_routed.png
@@ -214,11 +236,11 @@ $(TOP)/6_route.odb: flow/6_route.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_
 	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/6_route.log)
 
 # the ECO's clock step matches the top's flops to the tile insertion again on extracted wires
-$(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb $(TOP_VIEWS) \
-  $(TILE_CLOCK_REPORT)
-	$(call logged,$(TOP_ENV) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log)
+$(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb \
+  $(TILE_ROUTED_VIEWS) $(TILE_CLOCK_REPORT)
+	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_ROUTED) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log)
 
-$(TOP)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb
+$(TOP)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb $(TOP_VIEWS)
 	$(call logged_mend,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_mend.log,$(TOP)/objects/6_mend_mirror.txt,$(TOP)/6_eco.odb)
 
 $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef &: flow/7_finish.tcl flow/scan_stitch.tcl flow/emu/clock_report.tcl \

@@ -79,3 +79,14 @@ if {$corner eq "ss"} {
   puts -nonewline $file [string replace $text $start [expr {$end - 1}] $obstructions]
   close $file
 }
+
+# clock report
+# the routed tile's views serve the top's ECO, which matches the top's flops to the insertion in
+# this report. the constraints' own driving cell is restored for it, as in the finish stage
+if {[info exists ::env(CLOCK_REPORT)]} {
+  rename set_driving_cell {}
+  rename kept_set_driving_cell set_driving_cell
+  set clock_report $::env(CLOCK_REPORT)
+  file delete $clock_report
+  source flow/$design/clock_report.tcl
+}

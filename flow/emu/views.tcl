@@ -13,5 +13,5 @@ proc set_level_rc {} {
 }
 
 # hardened blocks inside this level
-set block_lefs {build/emu_tile/emu_tile.lef}
+set block_lefs [list $tile_views/emu_tile.lef]
 set block_gds {build/emu_tile/6_final.gds}
