@@ -38,7 +38,7 @@ endef
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-mend tile-final tile-abstract tile-early tile-routed
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-mend top-final top-abstract
 .PHONY: ci ci-tile model-test bench-tile bench-top coverage-top check-reset-x test-check-reset-x check-floorplan check-floorplan-top test-check-floorplan test-flow-checks early-tile early-top
-.PHONY: clean-tile clean-top signoff signoff-tile signoff-top
+.PHONY: clean-tile clean-top signoff signoff-layouts signoff-tile signoff-top
 
 all: place
 
@@ -322,12 +322,17 @@ include flow/flat/flat.mk
 include flow/handoff/handoff.mk
 
 # sign-off
-# the tile is signed off first, because the top's levels check reads the tile's run. the project's
-# own checks follow, and a failing step does not stop the others
+# both levels are built side by side, two jobs of seven threads. the tile is signed off first,
+# because the top's levels check reads the tile's run. the project's own checks follow, and a
+# failing step does not stop the others
 SIGNOFF_OWN := flat-timing clock-report metrics check-scan-shift-tile check-scan-shift-top check-reset-x
+LAYOUT_THREADS ?= 7
 
 signoff:
-	tests/run_steps.sh signoff-tile signoff-top $(SIGNOFF_OWN)
+	tests/run_steps.sh signoff-layouts signoff-tile signoff-top $(SIGNOFF_OWN)
+
+signoff-layouts:
+	$(MAKE) -j2 THREADS=$(LAYOUT_THREADS) tile-final tile-abstract top-final signoff/emu_bumps.toml
 
 signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/emu_tile.lef $(TILE)/emu_tile_ss.lib \
   $(TILE)/emu_tile_tt.lib $(TILE)/emu_tile_ff.lib
