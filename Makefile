@@ -92,7 +92,7 @@ $(TILE)/4_place.odb: flow/emu_tile/4_place.tcl $(TILE_SCRIPTS) $(TILE)/3_pdn.odb
 	convert $(TILE_PICTURE) -colors 32 PNG8:$(TILE_PICTURE)
 
 # scan stitching and tree
-$(TILE)/5_cts.odb: flow/emu_tile/5_cts.tcl flow/scan_stitch.tcl flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/4_place.odb $(TILE_SDC)
+$(TILE)/5_cts.odb $(TILE)/reports/5_cts.rpt &: flow/emu_tile/5_cts.tcl flow/scan_stitch.tcl flow/emu_tile/clock_report.tcl $(TILE_SCRIPTS) $(TILE)/4_place.odb $(TILE_SDC)
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/5_cts.log)
 
 # slew on a first global route, mended before the global route of the route stage
