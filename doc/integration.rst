@@ -241,8 +241,9 @@ tiles on M7 only. M8 and M9 carry only the top's power straps.
 
 An abstract obstructs every routing layer from M1 up to the highest layer that
 holds any of its level's shapes, over the whole outline. Its obstructions
-therefore do not change when an ECO moves cells or wires, and the top is
-always routed against the tile abstract that the tile's last run wrote.
+therefore do not change when an ECO moves cells or wires. The top is routed
+against the abstract written from the tile's tree stage, which is byte for
+byte the final one.
 ``emu.lef`` obstructs M1 to M9 over the whole block. The chip must not place
 cells on the block or route its wires across it, and only its bump
 connections may land on the M9 straps.

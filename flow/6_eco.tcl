@@ -30,10 +30,11 @@ foreach lef $block_lefs {
   puts "eco: $swapped instances of $name take the abstract $lef"
 }
 
-eco_timing_setup
-
 # extracted timing before repair
+# the wires are annotated before the constraints are read, so that each port budget counts from
+# the register nearest the extracted mean clock arrival, as in the sign-off (see the finish stage)
 extract_copy routed
+eco_timing_setup
 report_corner_timing $::env(REPORTS)/6_eco_routed.rpt
 
 # slew and setup repair

@@ -4,10 +4,10 @@ source flow/eco.tcl
 
 read_db $::env(RESULTS)/6_eco.odb
 file mkdir $::env(RESULTS)/objects
-eco_timing_setup
 
-# extracted timing of the ECO
+# extracted timing of the ECO, annotated before the constraints are read as in the ECO
 extract_copy mend_routed
+eco_timing_setup
 report_corner_timing $::env(REPORTS)/6_mend_routed.rpt
 unset_case_analysis [get_ports scan_en]
 set violators [slew_violators]

@@ -4,8 +4,6 @@ source flow/$::env(DESIGN)/views.tcl
 set design $::env(DESIGN)
 read_db $::env(RESULTS)/[expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "6_route.odb"}]
 set_level_rc
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
 
 # scan chains
 set scan_report $::env(REPORTS)/scan_chains.txt
@@ -65,6 +63,14 @@ write_spef $final.spef
 foreach corner [sta::scenes] {
   read_spef -corner $corner $final.spef
 }
+
+# the constraints are read once the wires are annotated, because each port budget counts from the
+# register nearest the mean clock arrival when they are read, as in the sign-off. read before
+# extraction, the top's reference register lay 54 ps after the extracted mean (606.1 against
+# 551.7 ps at SS), which put fill_valid 10.4 ps under its setup in this report while the whole run
+# gave +1.4 ps (runs top-mend-2, signoff-top-9)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
 report_corner_timing $::env(REPORTS)/6_final.rpt
 report_clock_skew
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} \

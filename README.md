@@ -88,12 +88,20 @@ flops.
                              # global placement with its checks, early sign-off runs
     make tile-final          # the tile to GDS through its ECO and mend stages (tile-abstract
                              # for its LEF and Liberty views)
-    make top-final           # the top to GDS through its ECO and mend stages, on the tile's
-                             # final views
+    make top-final           # the top to GDS through its ECO and mend stages (see below for
+                             # the tile views that each stage reads)
     make handoff             # the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
                              # and FF, netlists, SPEF, SDC) in build/handoff with a listing
     make signoff             # both levels from a clean checkout to GDS, the signoff command at
                              # each level, then flat timing, the clock report per tile position,
                              # physical metrics and the scan shift simulation
+
+The top does not wait for the tile's final layout. It is floorplanned,
+placed, given its tree and routed on tile views written from the tile's tree
+stage (`make tile-early`). Its ECO times it on views of the routed tile
+(`make tile-routed`) while the tile's own ECO runs, and its mend stage and
+everything after it use the final views. The tile's abstract is the same at
+every stage. `make signoff` therefore builds the two levels side by side, two
+jobs of seven threads (`signoff-layouts`).
 
 `build/` holds every result and may be a link to a larger disk.
