@@ -11,10 +11,10 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 include flow/synth_files.mk
 
-# mend stage run
+# ECO and mend stage run
 # a route that stops at a pin without an access point (DRT-1231) adds its cell to the stage's
 # mirror list, and the stage is run again with the listed cells mirrored, at most four times. the
-# list is kept while it is newer than the ECO's database
+# list is kept while it is newer than the stage's input database
 define logged_mend
 	@mkdir -p $(dir $(2)) $(dir $(3))
 	@[ $(3) -nt $(4) ] || rm -f $(3)
@@ -108,7 +108,7 @@ $(TILE)/6_route.odb: flow/6_route.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TIL
 
 # eco on extracted parasitics
 $(TILE)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_route.odb
-	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_eco.log)
+	$(call logged_mend,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_eco.log,$(TILE)/objects/6_eco_mirror.txt,$(TILE)/6_route.odb)
 
 # slew mend after the ECO
 $(TILE)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_eco.odb
@@ -238,7 +238,7 @@ $(TOP)/6_route.odb: flow/6_route.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_
 # the ECO's clock step matches the top's flops to the tile insertion again on extracted wires
 $(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb \
   $(TILE_ROUTED_VIEWS) $(TILE_CLOCK_REPORT)
-	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_ROUTED) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log)
+	$(call logged_mend,$(TOP_ENV) TILE_VIEWS=$(TILE_ROUTED) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log,$(TOP)/objects/6_eco_mirror.txt,$(TOP)/6_route.odb)
 
 $(TOP)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb $(TOP_VIEWS)
 	$(call logged_mend,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_mend.log,$(TOP)/objects/6_mend_mirror.txt,$(TOP)/6_eco.odb)
@@ -322,17 +322,17 @@ include flow/flat/flat.mk
 include flow/handoff/handoff.mk
 
 # sign-off
-# both levels are built side by side, two jobs of seven threads. the tile is signed off first,
-# because the top's levels check reads the tile's run. the project's own checks follow, and a
-# failing step does not stop the others
+# both levels are built side by side, two jobs of seven threads, and the tile is signed off beside
+# the top's last stages, because the top's levels check reads the tile's run. the project's own
+# checks follow, and a failing step does not stop the others
 SIGNOFF_OWN := flat-timing clock-report metrics check-scan-shift-tile check-scan-shift-top check-reset-x
 LAYOUT_THREADS ?= 7
 
 signoff:
-	tests/run_steps.sh signoff-layouts signoff-tile signoff-top $(SIGNOFF_OWN)
+	tests/run_steps.sh signoff-layouts signoff-top $(SIGNOFF_OWN)
 
 signoff-layouts:
-	$(MAKE) -j2 THREADS=$(LAYOUT_THREADS) tile-final tile-abstract top-final signoff/emu_bumps.toml
+	$(MAKE) -k -j2 THREADS=$(LAYOUT_THREADS) signoff-tile top-final signoff/emu_bumps.toml
 
 signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/emu_tile.lef $(TILE)/emu_tile_ss.lib \
   $(TILE)/emu_tile_tt.lib $(TILE)/emu_tile_ff.lib

@@ -63,9 +63,15 @@ set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
 kit_dont_use {L SL}
 repair_timing -setup -repair_tns 100
 kit_dont_use {L}
+
+# cells at whose pins an earlier attempt's route stopped (DRT-1231) are mirrored in their rows, as
+# in the mend stage. the top's first attempt stopped at a merge stage flop's scan enable pin after
+# its slew mend had buffered the scan enable nets around it (run top-eco-6)
+set mirror_list $::env(RESULTS)/objects/6_eco_mirror.txt
+set mirrored_nets [mirror_cells $mirror_list]
 set setup_moved [legalize $before]
 global_route -end_incremental
-set setup_nets [dict merge [changed_nets $before $connections] $spaced_nets]
+set setup_nets [dict merge [changed_nets $before $connections] $spaced_nets $mirrored_nets]
 set spaced_nets [dict create]
 puts "eco: setup round changed [dict size $setup_nets] nets, legalization moved $setup_moved instances"
 
