@@ -327,8 +327,9 @@ proc mend_hold {} {
 # and 22 min on the top however few nets changed (runs tile-mend-3, top-mend-2). the route here
 # takes the first pass in incremental mode and then the marker passes of the router's schedule
 # from its fourth pass on, which skip the parts of the die without markers. on the tile, after 16
-# nets had lost their wires, they took 2.5 min where the second whole pass had taken 17 (run
-# route-steps-1). each step is size, offset, maze iterations, DRC, marker and fixed-shape costs,
+# nets had lost their wires, they took 2.5 min where the second whole pass had taken 17, while with
+# markers all over the die a marker pass takes about as long as a whole one (run route-steps-1).
+# each step is size, offset, maze iterations, DRC, marker and fixed-shape costs,
 # marker decay and rip-up mode (0 markers, 1 all, 2 near markers), with the router's shape cost 8
 # and marker cost 32
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]

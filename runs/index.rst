@@ -350,6 +350,56 @@ not produce.
      - 0 (router)
      - -
      - :doc:`top-mend-2`
+   * - tile-route-5
+     - emu_tile
+     - detailed route after the slew mend on the global route
+     - -7.5 (extracted)
+     - -7.5
+     - +4.2 (extracted)
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`tile-route-5`
+   * - top-route-4
+     - emu
+     - detailed route on the tile's tree-stage views
+     - -42.4 (extracted, routed tile views)
+     - -609.5
+     - -42.9 (extracted)
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`top-route-4`
+   * - tile-eco-8
+     - emu_tile
+     - ECO setup round routed, hold round running
+     - +13.6 (extracted)
+     - 0
+     - +2.7 (extracted)
+     - -
+     - 0 after the setup round
+     - -
+     - :doc:`tile-eco-8`
+   * - top-eco-6
+     - emu
+     - ECO route stopped (DRT-1231)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top-eco-6`
+   * - top-eco-7
+     - emu
+     - ECO setup round routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top-eco-7`
    * - top-grid-1
      - emu
      - power grid (drop analysis)
@@ -380,4 +430,8 @@ reset tests added to the testbench in :doc:`bench-reset-1`. The flat timing
 and clock report of the rebuilt levels are in :doc:`flat-2` and, after the
 top's clock step, :doc:`flat-3`, :doc:`flat-4`, :doc:`flat-5` and, on the mended layouts,
 :doc:`flat-6`; the time of each stage is in
-:doc:`stage-times-1`.
+:doc:`stage-times-1` and, for the flow that builds the levels side by side,
+:doc:`stage-times-2`. The probes behind that flow are :doc:`route-slew-1`
+(slew on the global route), :doc:`route-steps-1` (the router's passes after
+an ECO) and :doc:`report-order-1` (the stages' port budgets against the whole
+run's).

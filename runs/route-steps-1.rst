@@ -30,3 +30,11 @@ about 17 min, as in tile-mend-3. The ECO and mend stages now route this way
 34 in the same order and settings. The route's result has not been compared
 net by net with the router's own schedule; sign-off's DRC and LVS judge it as
 before.
+
+The saving holds only where the first pass leaves few markers. In the tile's
+next ECO (tile-eco-8) 147 changed nets left 2,437 markers spread over the
+die, and the first marker pass took 25 min, about as long as a whole pass::
+
+    [INFO DRT-0199]   Number of violations = 2437.
+    [INFO DRT-0199]   Number of violations = 1277.
+    [INFO DRT-0199]   Number of violations = 23.

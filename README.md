@@ -18,9 +18,12 @@ clock meets the specification at every tile position at both corners, with
 590.2 ps of insertion and 69.4 ps of skew at SS, and every path meets setup
 and hold (flat-6). The design is still **not signed off**, and release 1.0
 has not been made, because `make signoff` has not run once from a clean
-checkout. That run takes about 15 h on this machine, well over what one
-session allows (the stage times of stage-times-1 with the longer tile ECO of
-tile-eco-7 and the mend stages of tile-mend-3 and top-mend-2).
+checkout. With the earlier flow that run took about 15 h on this machine. The
+flow now builds the two levels side by side and repairs slew before the
+detailed route (stage-times-2), and by the stages measured so far it needs
+about 7 h, still over the 6 h of one session. Its new layouts (tile-route-5,
+top-route-4 and the ECOs after them) had not reached sign-off when the
+figures below were taken, which all come from the earlier layouts.
 `signoff/pending` holds one row, a fault of the command's early run (see
 Tools). The RTL is frozen (see `doc/plan.rst`).
 
