@@ -1,8 +1,9 @@
 top-eco-7: top ECO with the stopped cell mirrored
 =================================================
 
-The same stage as top-eco-6, started again with the merge stage flop of its
-stop in the ECO's mirror list. The flop was mirrored in its row and its nets
+The ECO stage of commit e3c9483, which adds the mirror list to the stage of
+top-eco-6, started again with the merge stage flop of that run's stop in the
+list. The flop was mirrored in its row and its nets
 routed with the setup round's::
 
     eco: g_merge\[0\].u_merge_stage.u_south_buffer.g_double.g_entry\[0\].value\[8\]$_DFF_P_ mirrored
