@@ -400,6 +400,16 @@ not produce.
      - -
      - -
      - :doc:`top-eco-7`
+   * - top-eco-8
+     - emu
+     - ECO, stopped and started again by make, then stopped by hand
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top-eco-8`
    * - top-grid-1
      - emu
      - power grid (drop analysis)
