@@ -107,4 +107,8 @@ everything after it use the final views. The tile's abstract is the same at
 every stage. `make signoff` therefore builds the two levels side by side, two
 jobs of seven threads (`signoff-layouts`).
 
-`build/` holds every result and may be a link to a larger disk.
+`build/` holds every result and may be a link to a larger disk. A new
+checkout starts with every file dated now, so make would remake a kept
+`build/` from the start. `flow/commit_dates.sh` dates each tracked file at
+the last commit that changed it, and make then remakes only what later
+commits changed.
