@@ -420,6 +420,16 @@ not produce.
      - -
      - -
      - :doc:`top-grid-1`
+   * - release-1
+     - both
+     - make signoff from a clean checkout, in the ECO stages when recorded
+     - -
+     - -
+     - -
+     - 0
+     - 0 (both routes)
+     - -
+     - :doc:`release-1`
 
 Sign-off runs
 -------------
@@ -441,7 +451,8 @@ and clock report of the rebuilt levels are in :doc:`flat-2` and, after the
 top's clock step, :doc:`flat-3`, :doc:`flat-4`, :doc:`flat-5` and, on the mended layouts,
 :doc:`flat-6`; the time of each stage is in
 :doc:`stage-times-1` and, for the flow that builds the levels side by side,
-:doc:`stage-times-2`. The probes behind that flow are :doc:`route-slew-1`
+:doc:`stage-times-2`, and the first ``make signoff`` from a clean checkout in
+:doc:`release-1`. The probes behind that flow are :doc:`route-slew-1`
 (slew on the global route), :doc:`route-steps-1` (the router's passes after
 an ECO) and :doc:`report-order-1` (the stages' port budgets against the whole
 run's).

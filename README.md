@@ -20,10 +20,11 @@ and hold (flat-6). The design is still **not signed off**, and release 1.0
 has not been made, because `make signoff` has not run once from a clean
 checkout. With the earlier flow that run took about 15 h on this machine. The
 flow now builds the two levels side by side and repairs slew before the
-detailed route (stage-times-2), and by the stages measured so far it needs
-about 7 h, still over the 6 h of one session. Its new layouts (tile-route-5,
-top-route-4 and the ECOs after them) had not reached sign-off when the
-figures below were taken, which all come from the earlier layouts.
+detailed route (stage-times-2). The first `make signoff` from a clean
+checkout (release-1, commit 9006941) routed both levels clean 3 h 7 min
+after its start, about an hour later than it would have alone because other
+runs shared the machine, and was in both levels' ECO stages when this was
+written. The figures below all come from the earlier layouts.
 `signoff/pending` holds one row, a fault of the command's early run (see
 Tools). The RTL is frozen (see `doc/plan.rst`).
 
