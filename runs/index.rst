@@ -422,7 +422,7 @@ not produce.
      - :doc:`top-grid-1`
    * - release-1
      - both
-     - make signoff from a clean checkout, in the ECO stages when recorded
+     - make signoff from a clean checkout, stopped in the ECO stages
      - -
      - -
      - -

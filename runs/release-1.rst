@@ -162,20 +162,43 @@ the flat check may miss it on this layout.
 State
 -----
 
-At 09:03 UTC, 5 h 30 min after the start:
+The run was stopped at 09:03 UTC, 5 h 30 min after the start, to free the
+machine for CI before landing. At that point:
 
 * The tile's ECO had routed its setup round clean in 1 h 56 min (violations
   3,431, 2,115, 98, 17, 8, 8 and 0), with SS setup +15.6 ps and FF hold
   -2.0 ps extracted after it (``reports/6_eco_setup.rpt``). Its hold round
-  had placed 30 hold buffers and was routing.
+  had placed 30 hold buffers, changed 78 nets and begun its route.
 * The top's ECO, in its third attempt, had changed 319 nets in its setup round
-  and was in the second pass of that route (3,500 violations after the
-  first).
+  and was in the second pass of that route (3,500 and 2,065 violations after
+  the first two).
 * The mend and finish stages of both levels, the tile's views, both whole
   ``signoff`` runs and the own checks had not started.
 
-No sign-off figure stands for this run yet, and the design is not signed off.
+No sign-off figure stands for this run, and the design is not signed off.
 The remaining stages are the rest of both ECOs, then the tile's mend, finish
 and views, the tile's whole run beside the top's mend and finish, the top's
 whole run and the own checks. By the stage times above they need about
-3 to 4 h more, so the run ends after the time of the session that started it.
+3 to 4 h more. The ECO stage keeps no database between its rounds, so both
+ECOs start again from their routed databases when the run is resumed. The
+mirror lists of the three stopped cells are kept in ``build/*/objects``.
+
+Routed databases
+----------------
+
+The route stage's reports of both levels::
+
+    reports/6_route.rpt           detailed route violations 0
+    reports/6_route_drc.rpt       empty
+    reports/6_route_antennas.rpt  empty
+
+The pictures of the routed databases (before the ECO) were written with
+``flow/picture.tcl`` (``PICTURE_SOURCE=build/LEVEL/6_route.odb``) and reduced
+to 32 colours as in the finish stage.
+
+.. image:: ../doc/images/release-1_emu_tile_routed.png
+
+.. image:: ../doc/images/release-1_emu_routed.png
+
+The placement pictures ``doc/images/emu_tile_placed.png`` and
+``emu_placed.png`` are the ones this run's placement stages wrote.

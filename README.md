@@ -23,8 +23,8 @@ flow now builds the two levels side by side and repairs slew before the
 detailed route (stage-times-2). The first `make signoff` from a clean
 checkout (release-1, commit 9006941) routed both levels clean 3 h 7 min
 after its start, about an hour later than it would have alone because other
-runs shared the machine, and was in both levels' ECO stages when this was
-written. The figures below all come from the earlier layouts.
+runs shared the machine. It was stopped 5 h 30 min after its start, in both
+levels' ECO stages, before any sign-off run. The figures below all come from the earlier layouts.
 `signoff/pending` holds one row, a fault of the command's early run (see
 Tools). The RTL is frozen (see `doc/plan.rst`).
 
