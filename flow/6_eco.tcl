@@ -37,7 +37,12 @@ extract_copy routed
 eco_timing_setup
 report_corner_timing $::env(REPORTS)/6_eco_routed.rpt
 
-# slew and setup repair
+# slew, setup and hold repair
+# one incremental global route takes all three repairs and the stage routes once. the hold repair
+# follows the setup repair in the same session, where both time the nets they changed by wire load
+# models. estimating those nets instead and reading the SPEF again for the rest stops the next
+# repair with EST-0104, and a hold repair before the incremental global route stops repair_design
+# with RSZ-0074, because the hold cells' nets have no global route (run eco-time-1)
 remove_fillers
 set before [placement_snapshot]
 set connections [connection_snapshot]
@@ -63,79 +68,60 @@ set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
 kit_dont_use {L SL}
 repair_timing -setup -repair_tns 100
 kit_dont_use {L}
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+mend_hold
+kit_dont_use {L}
 
 # cells at whose pins an earlier attempt's route stopped (DRT-1231) are mirrored in their rows, as
 # in the mend stage. the top's first attempt stopped at a merge stage flop's scan enable pin after
 # its slew mend had buffered the scan enable nets around it (run top-eco-6)
 set mirror_list $::env(RESULTS)/objects/6_eco_mirror.txt
 set mirrored_nets [mirror_cells $mirror_list]
-set setup_moved [legalize $before]
+set repair_moved [legalize $before]
 global_route -end_incremental
-set setup_nets [dict merge [changed_nets $before $connections] $spaced_nets $mirrored_nets]
+set repair_nets [dict merge [changed_nets $before $connections] $spaced_nets $mirrored_nets]
 set spaced_nets [dict create]
-puts "eco: setup round changed [dict size $setup_nets] nets, legalization moved $setup_moved instances"
+puts "eco: repair round changed [dict size $repair_nets] nets, legalization moved $repair_moved instances"
 
-# hold is repaired on parasitics extracted from the setup round's wires, because nets the repair
-# has changed have no parasitics left (EST-0027) and hold repair on them placed nothing at the top.
 # a round that changed nothing keeps the routed wires and their extraction
-if {[dict size $setup_nets] > 0} {
-  set setup_violations [route_changes $setup_nets $::env(REPORTS)/6_eco_setup_drc.rpt]
-  extract_copy setup
+if {[dict size $repair_nets] > 0} {
+  set repair_violations [route_changes $repair_nets $::env(REPORTS)/6_eco_repair_drc.rpt]
+  extract_copy repair
 } else {
-  file copy -force $::env(REPORTS)/6_route_drc.rpt $::env(REPORTS)/6_eco_setup_drc.rpt
-  set setup_violations [drc_count $::env(REPORTS)/6_eco_setup_drc.rpt]
+  file copy -force $::env(REPORTS)/6_route_drc.rpt $::env(REPORTS)/6_eco_repair_drc.rpt
+  set repair_violations [drc_count $::env(REPORTS)/6_eco_repair_drc.rpt]
 }
-report_corner_timing $::env(REPORTS)/6_eco_setup.rpt
-
-# hold repair
-# setup paths that the first round closed on estimates for its changed nets are repaired again on
-# their extracted wires first (-19.7 ps at SS were left at the top, run top-eco-3)
-set before [placement_snapshot]
-set connections [connection_snapshot]
-global_route -start_incremental
-kit_dont_use {L SL}
-repair_timing -setup -repair_tns 100
-kit_dont_use {L}
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
-
-mend_hold
-kit_dont_use {L}
-set hold_moved [legalize $before]
-global_route -end_incremental
-set hold_nets [changed_nets $before $connections]
-puts "eco: hold round changed [dict size $hold_nets] nets, legalization moved $hold_moved instances"
-set drc_report $::env(REPORTS)/6_eco_drc.rpt
-if {[dict size $hold_nets] > 0} {
-  set hold_violations [route_changes $hold_nets $::env(REPORTS)/6_eco_hold_drc.rpt]
-} else {
-  file copy -force $::env(REPORTS)/6_eco_setup_drc.rpt $::env(REPORTS)/6_eco_hold_drc.rpt
-  set hold_violations $setup_violations
-}
-set violations $hold_violations
+report_corner_timing $::env(REPORTS)/6_eco_repair.rpt
+set violations $repair_violations
 
 # closing round
-# the hold round's own changes are timed on their extracted wires. hold endpoints under zero and
-# nets over the slew limit are mended and routed once more, because the hold round at the top
-# left -0.8 ps on an AHB input and two slew pins on port nets after its route (run top-eco-4)
-if {[dict size $hold_nets] > 0} {
-  extract_copy hold
-}
-report_corner_timing $::env(REPORTS)/6_eco_hold.rpt
+# the repair round's changes are timed on their extracted wires. setup and hold endpoints under
+# zero and nets over the slew limit are repaired once more and routed. setup paths that the repair
+# closed on wire load models for its changed nets stay open on their wires (-19.7 ps at SS at the
+# top, run top-eco-3), and the top's AHB inputs and port nets kept hold and slew misses after their
+# route (run top-eco-4)
+set setup_left [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]]
 set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]]
 unset_case_analysis [get_ports scan_en]
 set slew_left [dict size [slew_violators]]
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: after the hold round $hold_left hold endpoints under zero and $slew_left pins over the slew limit"
+puts "eco: after the repair round $setup_left setup and $hold_left hold endpoints under zero and $slew_left pins over the slew limit"
+set drc_report $::env(REPORTS)/6_eco_drc.rpt
 set closing_nets [dict create]
 set closing_moved 0
-if {$hold_left > 0 || ($slew_left > 0 && $eco_slew_mend ne "off")} {
+if {$setup_left > 0 || $hold_left > 0 || ($slew_left > 0 && $eco_slew_mend ne "off")} {
   set before [placement_snapshot]
   set connections [connection_snapshot]
   global_route -start_incremental
+  if {$setup_left > 0} {
+    kit_dont_use {L SL}
+    repair_timing -setup -repair_tns 100
+    kit_dont_use {L}
+  }
   if {$eco_slew_mend ne "off"} {
     unset_case_analysis [get_ports scan_en]
     mend_slew $eco_slew_mend
@@ -150,7 +136,7 @@ if {$hold_left > 0 || ($slew_left > 0 && $eco_slew_mend ne "off")} {
   puts "eco: closing round changed [dict size $closing_nets] nets, legalization moved $closing_moved instances"
   set violations [route_changes $closing_nets $drc_report]
 } else {
-  file copy -force $::env(REPORTS)/6_eco_hold_drc.rpt $drc_report
+  file copy -force $::env(REPORTS)/6_eco_repair_drc.rpt $drc_report
 }
 
 place_fillers
@@ -158,12 +144,11 @@ check_placement -verbose
 write_db $::env(RESULTS)/objects/6_eco_unchecked.odb
 check_supply_pins
 
-set touched [dict merge $setup_nets $hold_nets $closing_nets]
+set touched [dict merge $repair_nets $closing_nets]
 set report [open $::env(REPORTS)/6_eco.rpt w]
 puts $report "eco nets changed [dict size $touched]"
 puts $report "detailed route violations $violations"
-puts $report "setup round nets changed [dict size $setup_nets] moved $setup_moved violations $setup_violations"
-puts $report "hold round nets changed [dict size $hold_nets] moved $hold_moved violations $hold_violations"
+puts $report "repair round nets changed [dict size $repair_nets] moved $repair_moved violations $repair_violations"
 puts $report "closing round nets changed [dict size $closing_nets] moved $closing_moved violations $violations"
 close $report
 write_db $::env(RESULTS)/6_eco.odb
