@@ -335,6 +335,10 @@ include flow/handoff/handoff.mk
 SIGNOFF_OWN := flat-timing clock-report metrics check-scan-shift-tile check-scan-shift-top check-reset-x
 LAYOUT_THREADS ?= 7
 
+# the record check holds the main figures to runs/signoff.csv. a run on layouts that a change has
+# moved takes SIGNOFF_FLAGS=--record, and the file is committed with the run's record
+SIGNOFF_FLAGS ?=
+
 signoff:
 	tests/run_steps.sh signoff-layouts signoff-top $(SIGNOFF_OWN)
 
@@ -343,7 +347,7 @@ signoff-layouts:
 
 signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/emu_tile.lef $(TILE)/emu_tile_ss.lib \
   $(TILE)/emu_tile_tt.lib $(TILE)/emu_tile_ff.lib
-	signoff run signoff/emu_tile.toml -j $(THREADS)
+	signoff run signoff/emu_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds signoff/emu_bumps.toml
-	signoff run signoff/emu.toml -j $(THREADS)
+	signoff run signoff/emu.toml -j $(THREADS) $(SIGNOFF_FLAGS)
