@@ -106,9 +106,13 @@ $(TILE)/6_1_groute.odb: flow/6_route.tcl flow/eco.tcl flow/emu_tile/views.tcl $(
 $(TILE)/6_route.odb: flow/6_route.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_1_groute.odb
 	$(call logged,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_route.log)
 
-# eco on extracted parasitics
-$(TILE)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_route.odb
-	$(call logged_mend,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_eco.log,$(TILE)/objects/6_eco_mirror.txt,$(TILE)/6_route.odb)
+# eco on extracted parasitics, a repair round and a closing round, each routed in a stage of its
+# own, so that a route that stops is started again from its own round
+$(TILE)/6_eco_repair.odb: flow/6_eco_repair.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_route.odb
+	$(call logged_mend,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_eco_repair.log,$(TILE)/objects/6_eco_repair_mirror.txt,$(TILE)/6_route.odb)
+
+$(TILE)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_eco_repair.odb
+	$(call logged_mend,$(TILE_ENV) $(OPENROAD) $<,$(TILE)/logs/6_eco.log,$(TILE)/objects/6_eco_mirror.txt,$(TILE)/6_eco_repair.odb)
 
 # slew mend after the ECO
 $(TILE)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl flow/emu_tile/views.tcl $(TILE_SCRIPTS) $(TILE)/6_eco.odb
@@ -236,9 +240,12 @@ $(TOP)/6_route.odb: flow/6_route.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_
 	$(call logged,$(TOP_ENV) TILE_VIEWS=$(TILE_EARLY) $(OPENROAD) $<,$(TOP)/logs/6_route.log)
 
 # the ECO's clock step matches the top's flops to the tile insertion again on extracted wires
-$(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb \
+$(TOP)/6_eco_repair.odb: flow/6_eco_repair.tcl flow/eco.tcl flow/emu/6_eco_clock.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_route.odb \
   $(TILE_ROUTED_VIEWS) $(TILE_CLOCK_REPORT)
-	$(call logged_mend,$(TOP_ENV) TILE_VIEWS=$(TILE_ROUTED) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco.log,$(TOP)/objects/6_eco_mirror.txt,$(TOP)/6_route.odb)
+	$(call logged_mend,$(TOP_ENV) TILE_VIEWS=$(TILE_ROUTED) TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) $(OPENROAD) $<,$(TOP)/logs/6_eco_repair.log,$(TOP)/objects/6_eco_repair_mirror.txt,$(TOP)/6_route.odb)
+
+$(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco_repair.odb $(TILE_ROUTED_VIEWS)
+	$(call logged_mend,$(TOP_ENV) TILE_VIEWS=$(TILE_ROUTED) $(OPENROAD) $<,$(TOP)/logs/6_eco.log,$(TOP)/objects/6_eco_mirror.txt,$(TOP)/6_eco_repair.odb)
 
 $(TOP)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb $(TOP_VIEWS)
 	$(call logged_mend,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_mend.log,$(TOP)/objects/6_mend_mirror.txt,$(TOP)/6_eco.odb)
