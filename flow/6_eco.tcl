@@ -22,13 +22,15 @@ report_corner_timing $::env(REPORTS)/6_eco_repaired.rpt
 set setup_left [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]]
 set hold_left [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]]
 unset_case_analysis [get_ports scan_en]
-set slew_left [dict size [slew_violators]]
+set slew_violators [slew_violators]
 set_case_analysis 0 [get_ports scan_en]
+set slew_left [dict size $slew_violators]
 puts "eco: after the repair round $setup_left setup and $hold_left hold endpoints under zero and $slew_left pins over the slew limit"
 set drc_report $::env(REPORTS)/6_eco_drc.rpt
 set closing_nets [dict create]
 set closing_moved 0
 if {$setup_left > 0 || $hold_left > 0 || ($slew_left > 0 && $eco_slew_mend ne "off")} {
+  remove_fillers
   set before [placement_snapshot]
   set connections [connection_snapshot]
   global_route -start_incremental
@@ -37,9 +39,11 @@ if {$setup_left > 0 || $hold_left > 0 || ($slew_left > 0 && $eco_slew_mend ne "o
     repair_timing -setup -repair_tns 100
     kit_dont_use {L}
   }
-  if {$eco_slew_mend ne "off"} {
+  # the nets left over the limit are mended as in the mend stage, which then has nothing left to
+  # route. the tile's driver mode left 18 pins here, which cost the mend stage a route (release-1)
+  if {$eco_slew_mend ne "off" && $slew_left > 0} {
     unset_case_analysis [get_ports scan_en]
-    mend_slew $eco_slew_mend
+    mend_routed_slew $slew_violators
     set_case_analysis 0 [get_ports scan_en]
   }
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]

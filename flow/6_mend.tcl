@@ -14,26 +14,11 @@ set violators [slew_violators]
 puts "mend: [dict size $violators] pins over the slew limit on the ECO's extracted wires"
 
 # slew mend
-# The ECO's driver mode left the tile's test enable net of the queue's clock gate copies at
-# 388.3 ps, with a BUFx6f at the driver for all 64 loads over 50 um of the queue (run
-# tile-eco-7). Here each net over the limit gets the stronger driver and a buffer beside each
-# 20 um square of its loads.
-# A port net gets the free track of the port rule as a hard rule, because the router kept the two
-# AHB nets of the top side by side under the soft rule (run top-eco-5).
 remove_fillers
 set before [placement_snapshot]
 set connections [connection_snapshot]
 global_route -start_incremental
-set rule [port_spacing_rule]
-$rule setHardSpacing 1
-dict for {name limit} $violators {
-  set net [sta::sta_to_db_net [[sta_pin $name] net]]
-  if {[$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] > 0} {
-    $net setNonDefaultRule $rule
-    dict set spaced_nets [$net getName] $net
-  }
-}
-mend_slew split
+mend_routed_slew $violators
 set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
 set mirror_list $::env(RESULTS)/objects/6_mend_mirror.txt
 set mirrored_nets [mirror_cells $mirror_list]

@@ -393,6 +393,26 @@ proc route_changes {nets drc_report} {
   return [drc_count $drc_report]
 }
 
+# slew mend on a route's extracted wires
+# the ECO's driver mode left the tile's test enable net of the queue's clock gate copies at
+# 388.3 ps, with a BUFx6f at the driver for all 64 loads over 50 um of the queue (run
+# tile-eco-7). here each net over the limit gets the stronger driver and a buffer beside each
+# 20 um square of its loads. a port net gets the free track of the port rule as a hard rule,
+# because the router kept the two AHB nets of the top side by side under the soft rule (run
+# top-eco-5)
+proc mend_routed_slew {violators} {
+  set rule [port_spacing_rule]
+  $rule setHardSpacing 1
+  dict for {name limit} $violators {
+    set net [sta::sta_to_db_net [[sta_pin $name] net]]
+    if {[$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] > 0} {
+      $net setNonDefaultRule $rule
+      dict set ::spaced_nets [$net getName] $net
+    }
+  }
+  mend_slew split $violators
+}
+
 # cells of the mirror list
 # each listed cell is mirrored in its row (R0 and MY, MX and R180), and its nets are returned to be
 # routed again
