@@ -453,7 +453,8 @@ signoff-tile-2), :doc:`signoff-top-2` (top-route-2, with signoff-top-1) and
 :doc:`signoff-top-5` (top-eco-2) and the whole runs of the top in
 :doc:`signoff-top-6` (top-eco-4), :doc:`signoff-top-7` (top-eco-5 on the views of
 tile-eco-5), :doc:`signoff-top-8` (top-eco-5 on those of tile-eco-7) and
-:doc:`signoff-top-9` (top-mend-2 on those of tile-mend-3).
+:doc:`signoff-top-9` (top-mend-2 on those of tile-mend-3). The first whole run
+on a tile of release-1 is :doc:`signoff-tile-9`.
 The mutant checks at both levels are in :doc:`mutants-1` and
 :doc:`mutants-2`, with the tile draw's two survivors in :doc:`mutants-3` and the tile of the bench's own that catches one of them in :doc:`mutants-4`, the proof that the top draw's mutant 104 cannot be seen in :doc:`mutant-proof-1`, the one-hot read select in :doc:`queue-pointer-1` and the
 reset tests added to the testbench in :doc:`bench-reset-1`. The flat timing
@@ -465,4 +466,6 @@ top's clock step, :doc:`flat-3`, :doc:`flat-4`, :doc:`flat-5` and, on the mended
 :doc:`release-1`. The probes behind that flow are :doc:`route-slew-1`
 (slew on the global route), :doc:`route-steps-1` (the router's passes after
 an ECO) and :doc:`report-order-1` (the stages' port budgets against the whole
-run's), and the tree probe after it is :doc:`tile-cts-4`. Where the ECO stage spends its time, with its probes, is in :doc:`eco-time-1`.
+run's), and the tree probe after it is :doc:`tile-cts-4`. Where the ECO stage spends its time, with its probes, is in :doc:`eco-time-1`,
+and the ECO in one repair round and a closing round, as two stages, in
+:doc:`eco-time-2`.

@@ -247,3 +247,37 @@ The tile's ECO database, drawn with ``flow/picture.tcl``
 the latest routed tile:
 
 .. image:: ../doc/images/release-1_emu_tile_eco.png
+
+Second resumption
+-----------------
+
+The same clone and kept ``build/`` were used again to take the tile from its
+ECO database to its whole run (``make THREADS=7 signoff-tile``, started at
+15:56 UTC). The mend stage found the ECO's 18 pins over the slew limit. Its
+first attempt stopped in its second pass at a pin without an access point
+(``u_queue.g_entry[9].stored[8]$_DFF_P_/SE``), and its second changed 28
+nets and routed them clean (397, 175, 3 and 0 violations). The stage took
+98 min in all, and no hold endpoint was under zero after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - mend, two attempts
+     - 5,886 s
+   * - finish
+     - 72 s
+   * - views at SS, TT and FF
+     - 44, 40 and 39 s
+   * - whole run (signoff-tile-9)
+     - 21 min
+
+The whole run passed every check but the record (signoff-tile-9): SS setup
++14.7 ps, FF hold +2.3 ps, no pin over the slew limit, 0.75% static drop.
+
+The top's ECO was not resumed with the stage of 9006941. It ran instead with
+the ECO of one repair round and a closing round on release-1's routed top
+(eco-time-2), and it had not reached the top's mend stage when the session
+had to land. The top's mend, finish and whole run and the own checks of
+release-1 were not reached, and no flat figure stands for this run.

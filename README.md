@@ -18,26 +18,24 @@ clock meets the specification at every tile position at both corners, with
 590.2 ps of insertion and 69.4 ps of skew at SS, and every path meets setup
 and hold (flat-6). The design is still **not signed off**, and release 1.0
 has not been made, because `make signoff` has not run once from a clean
-checkout. With the earlier flow that run took about 15 h on this machine. The
-flow now builds the two levels side by side and repairs slew before the
-detailed route (stage-times-2). The first `make signoff` from a clean
-checkout (release-1, commit 9006941) routed both levels clean 3 h 7 min
-after its start. Its ECO stages then need about two hours for each detailed
-route, and each level's ECO routes two or three times (eco-time-1), so the
-run does not fit in one working session. It was stopped in both ECO stages,
-resumed from its kept `build/`, and its top was stopped again in the ECO's
-hold round. The tile's ECO finished clean in 4 h 51 min (SS setup
-+14.7 ps, FF hold +2.3 ps), and the run was stopped in the tile's mend
-stage, so no sign-off run of release-1 was reached. The figures below all
-come from the earlier layouts.
+checkout. The first `make signoff` from a clean checkout (release-1, commit
+9006941) routed both levels clean 3 h 7 min after its start, with the two
+levels built side by side (stage-times-2). Its ECO stages then routed two or
+three times each, at 75 min to two hours a route (eco-time-1), so the run did
+not fit in one working session and was resumed from its kept `build/`. Its
+tile reached its whole run, which passed every check but the record of the
+earlier layout's figures (signoff-tile-9: SS setup +14.7 ps, FF hold
++2.3 ps). Its top has not reached its mend stage. The ECO now routes once for
+its slew, setup and hold repairs and once more for a closing round, in two
+make stages (eco-time-2). The figures in the table below come from the
+earlier layouts.
 
 Open, with the run that shows each:
 
 - `make signoff` from a clean checkout has not run to its end (release-1).
-  The ECO stage's routes are its cause: each takes 75 min to two hours
-  whatever it changes, and the tile's ECO took 4 h 51 min (eco-time-1).
-  Putting the hold repair into the setup round would remove one route of
-  each level; the probe of it was not routed to its end.
+  Every detailed route after the route stage still takes about an hour or
+  more however few nets it changes, and a route stopped at a pin without an
+  access point (DRT-1231) costs its round again (eco-time-2).
 - The routed tile of release-1 clocks three loader flops 18 ps after the
   rest (223.6 ps at SS), behind a leaf buffer 32 um from its clock gate,
   which puts the flat insertion limit of 595 ps at risk on that layout
@@ -121,6 +119,9 @@ flops.
     make signoff             # both levels from a clean checkout to GDS, the signoff command at
                              # each level, then flat timing, the clock report per tile position,
                              # physical metrics and the scan shift simulation
+    make signoff SIGNOFF_FLAGS=--record
+                             # the same on layouts that a change has moved, renewing
+                             # runs/signoff.csv, which is then committed with the run's record
 
 The top does not wait for the tile's final layout. It is floorplanned,
 placed, given its tree and routed on tile views written from the tile's tree
@@ -129,6 +130,16 @@ stage (`make tile-early`). Its ECO times it on views of the routed tile
 everything after it use the final views. The tile's abstract is the same at
 every stage. `make signoff` therefore builds the two levels side by side, two
 jobs of seven threads (`signoff-layouts`).
+
+The ECO runs in two stages at each level. The repair stage
+(`6_eco_repair.odb`) repairs slew, setup and hold on the extracted wires of
+the route and routes the changed nets once. The closing stage (`6_eco.odb`)
+repairs what the repair round's extracted wires still show and routes again
+only if it changed something. The router can stop at a pin whose access
+points all lie outside one of its workers (DRT-1231). Make then mirrors that
+cell in its row and runs the stage again, up to four times, and each stage's
+list of such cells (`objects/*_mirror.txt`) is kept while it is newer than
+the stage's input.
 
 `build/` holds every result and may be a link to a larger disk. A new
 checkout starts with every file dated now, so make would remake a kept
