@@ -88,6 +88,30 @@ The closing round's new mend changed 23 nets on that database and left no
 strong driver, which the driver mode could not do (three nets, two drivers
 left); its route was not run in that check.
 
+Two stages at the top
+---------------------
+
+The top's ECO ran again in the two stages of commit 79cff10, with the two
+cells of release-1's stopped attempts in the repair stage's mirror list and
+the cell of the stop above in the closing stage's. The repair stage repeated
+the stage above exactly (404 nets, 3,419, 2,054, 13 and 0 violations) and took
+91 min. The closing stage, in a new session, extracted the repair round's
+wires and read the constraints after them, as the sign-off does::
+
+    ss setup wns -9.5 ps tns -55.2 ps
+    ss hold wns 0.4 ps tns 0.0 ps
+    ff hold wns -16.0 ps tns -469.5 ps
+    eco: after the repair round 13 setup and 69 hold endpoints under zero and 10 pins over the slew limit
+
+The one-stage run read SS setup +0.5 ps on the same wires, because its
+constraints had been read on the route stage's wires, before the clock step
+moved the top's flops, and each port budget counts from the mean clock
+arrival at the port registers. The closing round repairs setup too, so these
+13 endpoints are in its changes (183 nets). Its first attempt stopped in the
+route's first pass at ``g_merge[2].u_merge_stage.u_north_buffer.g_double.g_entry[1].value[150]$_DFF_P_/SE``
+after 8 min, and make started the closing stage alone again with that cell
+mirrored.
+
 Probe: nets over changed cells
 ------------------------------
 
@@ -140,3 +164,59 @@ The tile's stage of commit e5339a2 ran on release-1's routed tile::
      - 98 in 20.7 min
      - 17, 8, 8, 0
      - 122 min
+
+The tile's repair round ran in the one-stage ECO of commit e5339a2, and the
+database that stage wrote for its extraction after the repair route is the
+one the repair stage of commit 79cff10 writes (the same commands in the same
+order, 298 nets, 0 violations). The stage was stopped there, and the closing
+stage and the mend stage of 79cff10 ran on that database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - nets
+     - route passes
+     - time
+     - after it
+   * - repair round (one-stage ECO)
+     - 298
+     - as above
+     - 98 min
+     - SS setup +15.7 ps, FF hold +4.2 ps, 15 pins over the slew limit on 2 nets
+   * - closing stage
+     - 14
+     - 175, 82, 5, 5, 0 in 19.3, 20.1, 15.6, 0.0 and 6.8 min
+     - 67 min
+     - SS setup +15.7 ps, FF hold +4.1 ps, 0 violations
+   * - mend stage
+     - 8
+     - not finished when the session landed
+     -
+     - 5 pins over the slew limit before it
+   * - release-1, two-round ECO
+     - 232, 78 and 4
+     - three routes
+     - 4 h 51 min
+     - SS setup +14.7 ps, FF hold +2.3 ps, 18 pins over before the mend
+
+The tile's ECO took 2 h 45 min in two routes against 4 h 51 min in three,
+and ended with more setup and hold slack. The closing round's mend left no
+pin of the repair round's two nets over the limit, but it placed a buffer
+beside each group of loads on one of them, and the net that now drives those
+five buffers came out of its route at 343 to 357 ps at their inputs
+(``slew_mend_59183/A`` and four more). The new nets of a round are timed by
+wire load models until they are routed, so the round cannot see them; the
+mend stage buffers that net again (7 buffers, 8 nets) and routes once more.
+The mend stage therefore still routes after the ECO on this tile.
+
+State
+-----
+
+When the session had to land, the top's closing stage (183 nets) was in its
+second pass (990 violations after the first, in 24 min) and the tile's mend
+stage in its route. Both were stopped. The tile's ECO database and the top's
+repair stage database stay in the kept build. No whole ``signoff`` run was
+made on either level of this run, and the top's closing round, both mend
+stages and the flat checks are still to come.
+

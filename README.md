@@ -27,15 +27,17 @@ tile reached its whole run, which passed every check but the record of the
 earlier layout's figures (signoff-tile-9: SS setup +14.7 ps, FF hold
 +2.3 ps). Its top has not reached its mend stage. The ECO now routes once for
 its slew, setup and hold repairs and once more for a closing round, in two
-make stages (eco-time-2). The figures in the table below come from the
-earlier layouts.
+make stages. On release-1's tile it took 2 h 45 min against 4 h 51 min and
+ended with SS setup +15.7 ps and FF hold +4.1 ps (eco-time-2). The figures
+in the table below come from the earlier layouts.
 
 Open, with the run that shows each:
 
 - `make signoff` from a clean checkout has not run to its end (release-1).
   Every detailed route after the route stage still takes about an hour or
-  more however few nets it changes, and a route stopped at a pin without an
-  access point (DRT-1231) costs its round again (eco-time-2).
+  more however few nets it changes, a route stopped at a pin without an
+  access point (DRT-1231) costs its round again, and the mend stage still
+  routes once after the ECO on the tile (eco-time-2).
 - The routed tile of release-1 clocks three loader flops 18 ps after the
   rest (223.6 ps at SS), behind a leaf buffer 32 um from its clock gate,
   which puts the flat insertion limit of 595 ps at risk on that layout
