@@ -191,9 +191,9 @@ stage and the mend stage of 79cff10 ran on that database.
      - SS setup +15.7 ps, FF hold +4.1 ps, 0 violations
    * - mend stage
      - 8
-     - not finished when the session landed
-     -
-     - 5 pins over the slew limit before it
+     - 81, 5, 5, 0 in 19.2, 12.5, 0.0 and 3.7 min
+     - 41 min
+     - SS setup +15.7 ps, FF hold +4.2 ps, 0 pins over the slew limit (5 before it)
    * - release-1, two-round ECO
      - 232, 78 and 4
      - three routes
@@ -208,15 +208,32 @@ five buffers came out of its route at 343 to 357 ps at their inputs
 (``slew_mend_59183/A`` and four more). The new nets of a round are timed by
 wire load models until they are routed, so the round cannot see them; the
 mend stage buffers that net again (7 buffers, 8 nets) and routes once more.
-The mend stage therefore still routes after the ECO on this tile.
+The mend stage therefore still routed after the ECO on this tile.
+
+The mend stage then routed those 8 nets clean in 41 min (81, 5, 5 and 0
+violations) and left no pin over the limit and no hold endpoint under zero,
+with SS setup +15.7 ps and FF hold +4.2 ps. The finish stage and the tile's
+views followed. The tile took 3 h 26 min from its routed database to its
+mended one, against 6 h 29 min for release-1's two-round ECO and its mend.
+
+.. image:: ../doc/images/eco-time-2_emu_tile.png
+
+The top's closing stage routed its 183 nets clean in its second attempt
+(990, 520, 2, 1, 1 and 0 violations in 22.3, 32.5, 5.1, 4.8, 0.0 and
+2.1 min) and took 82 min with the stopped attempt. The top's ECO took 2 h
+53 min in all and ended with::
+
+    ss setup wns -0.4 ps tns -0.7 ps
+    ss hold wns 20.3 ps tns 0.0 ps
+    ff hold wns -2.5 ps tns -2.5 ps
+
+so one setup and one hold endpoint are still just under zero on its extracted
+wires. The mend stage repairs hold but not setup.
 
 State
 -----
 
-When the session had to land, the top's closing stage (183 nets) was in its
-second pass (990 violations after the first, in 24 min) and the tile's mend
-stage in its route. Both were stopped. The tile's ECO database and the top's
-repair stage database stay in the kept build. No whole ``signoff`` run was
-made on either level of this run, and the top's closing round, both mend
-stages and the flat checks are still to come.
-
+The tile's mended, finished database and its views, and the top's ECO
+database, stay in the kept build. The top's mend and finish, both whole
+``signoff`` runs and the flat checks of these layouts were not run before the
+session had to land.

@@ -27,8 +27,10 @@ tile reached its whole run, which passed every check but the record of the
 earlier layout's figures (signoff-tile-9: SS setup +14.7 ps, FF hold
 +2.3 ps). Its top has not reached its mend stage. The ECO now routes once for
 its slew, setup and hold repairs and once more for a closing round, in two
-make stages. On release-1's tile it took 2 h 45 min against 4 h 51 min and
-ended with SS setup +15.7 ps and FF hold +4.1 ps (eco-time-2). The figures
+make stages. On release-1's tile it took 2 h 45 min against 4 h 51 min and,
+with its mend, ended with SS setup +15.7 ps and FF hold +4.2 ps; on
+release-1's top it took 2 h 53 min and left SS setup -0.4 ps and FF hold
+-2.5 ps for the mend stage (eco-time-2). The figures
 in the table below come from the earlier layouts.
 
 Open, with the run that shows each:
