@@ -216,6 +216,20 @@ with SS setup +15.7 ps and FF hold +4.2 ps. The finish stage and the tile's
 views followed. The tile took 3 h 26 min from its routed database to its
 mended one, against 6 h 29 min for release-1's two-round ECO and its mend.
 
+The tile's reports (``reports/6_eco.rpt`` and ``reports/6_mend.rpt``)::
+
+    detailed route violations 0
+    repair round nets changed 298 moved 12 violations 0
+    closing round nets changed 14 moved 0 violations 0
+
+    slew pins before 5
+    nets changed 8 moved 0
+    detailed route violations 0
+    slew pins after 0
+    hold endpoints under zero 0
+
+The tile's finished database, drawn by its finish stage:
+
 .. image:: ../doc/images/eco-time-2_emu_tile.png
 
 The top's closing stage routed its 183 nets clean in its second attempt
@@ -228,7 +242,17 @@ The top's closing stage routed its 183 nets clean in its second attempt
     ff hold wns -2.5 ps tns -2.5 ps
 
 so one setup and one hold endpoint are still just under zero on its extracted
-wires. The mend stage repairs hold but not setup.
+wires. The mend stage repairs hold but not setup. The stage's report
+(``reports/6_eco.rpt``)::
+
+    detailed route violations 0
+    repair round nets changed 404 moved 4 violations 0
+    closing round nets changed 183 moved 5 violations 0
+
+The top's ECO database, drawn with ``flow/picture.tcl``
+(``PICTURE_SOURCE=build/emu/6_eco.odb``) and reduced to 32 colours:
+
+.. image:: ../doc/images/eco-time-2_emu_eco.png
 
 State
 -----

@@ -430,6 +430,26 @@ not produce.
      - 0 (both routes)
      - -
      - :doc:`release-1`
+   * - eco-time-2
+     - emu_tile
+     - release-1's routed tile through the ECO of a repair and a closing round, mend and finish
+     - +15.7 (extracted)
+     - 0 (extracted)
+     - +4.2 (extracted)
+     - -
+     - 0
+     - -
+     - :doc:`eco-time-2`
+   * - eco-time-2
+     - emu
+     - release-1's routed top through the ECO of a repair and a closing round
+     - -0.4 (extracted)
+     - -0.7 (extracted)
+     - -2.5 (extracted)
+     - -
+     - 0
+     - -
+     - :doc:`eco-time-2`
    * - tile-cts-4
      - emu_tile
      - clock tree probe on release-1's placement, gate span 40 um
