@@ -3,6 +3,31 @@ source flow/$::env(DESIGN)/views.tcl
 source flow/eco.tcl
 
 read_db $::env(RESULTS)/6_eco_repair.odb
+
+# setup repair on the repair round's global routes
+# a net whose global route reaches only some of its pins stops the repair with RSZ-0074 (the top's
+# net11428, run rebuild-1). such a net is held as routed for this repair, which then starts again
+proc repair_setup_routed {} {
+  set held {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -setup -repair_tns 100} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074\] .* and net '([^']+)'} $log -> name] || [lsearch -exact $held $name] >= 0 ||
+        [llength $held] >= 20} {
+      error $message
+    }
+    puts "eco: net $name has a partial global route and is held for the setup repair"
+    set_dont_touch [get_nets $name]
+    lappend held $name
+  }
+  foreach name $held {
+    unset_dont_touch [get_nets $name]
+  }
+}
 if {![info exists eco_slew_mend]} {
   set eco_slew_mend location
 }
@@ -36,7 +61,7 @@ if {$setup_left > 0 || $hold_left > 0 || ($slew_left > 0 && $eco_slew_mend ne "o
   global_route -start_incremental
   if {$setup_left > 0} {
     kit_dont_use {L SL}
-    repair_timing -setup -repair_tns 100
+    repair_setup_routed
     kit_dont_use {L}
   }
   # the nets left over the limit are mended as in the mend stage, which then has nothing left to
