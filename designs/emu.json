@@ -81,9 +81,9 @@
    "+test=swaps +seed=3",
    "+test=reload +seed=4",
    "+test=close +seed=5",
-   "+test=ahb+reset_release +seed=6",
-   "+test=core_reset+reset_status +seed=7",
-   "+test=fabric_reset+reset_overlap +seed=8",
+   "+test=ahb+reset_release+release_transfer +seed=6",
+   "+test=core_reset+reset_status+snapshot_core +seed=7",
+   "+test=fabric_reset+reset_overlap+snapshot_fabric +seed=8",
    "+test=reset_random+reset_min +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
    "+test=saturate +seed=10",
    "+test=fairness +seed=11",

@@ -68,6 +68,7 @@ package emu_bench_pkg;
     logic check_data;
     logic [31:0] expect_data;
     logic [31:0] data_mask;
+    logic other;
     int other_waits;
     logic in_reset;
     int id;

@@ -1069,6 +1069,7 @@ module emu_tb;
     void'(u_ahb.issue(command));
 
     // another slave's wait states hold a transfer in its address phase
+    command.other = 1'b1;
     command.other_waits = 3;
     void'(u_ahb.issue(command));
     value = $urandom;
@@ -1954,6 +1955,367 @@ module emu_tb;
     end
   endtask
 
+  // transfers in the first fabric edges after a fabric reset
+
+  // a read just before the reset leaves this scale in ahb_hrdata, and no transfer of the release expects it
+  localparam logic [7:0] MARK_SCALE = 8'h5A;
+
+  function automatic ahb_command_t other_transfer(int waits);
+    ahb_command_t command;
+    command = ahb_transfer(1'($urandom), 12'($urandom), $urandom, RESP_OKAY);
+    command.select = 1'b0;
+    command.other = 1'b1;
+    command.other_waits = waits;
+    return command;
+  endfunction
+
+  // kinds 0 to 2 write a staging register, 3 to 5 read ID, STATUS and a staging register, 6 writes APPLY
+  // with the core running and 7 with the core in reset
+  task automatic release_transfer(int at, int kind, logic waited);
+    ahb_command_t command;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    int id;
+    int k;
+    int ended;
+    int last;
+    real release_at;
+
+    // an apply after the reset copies the reset values, so the core must hold other settings
+    if (kind == 6)
+      apply(random_config(), 0);
+    u_ahb.write(ADDR_SCALE + 12'd28, {24'($urandom), MARK_SCALE});
+    u_ahb.read_check(ADDR_SCALE + 12'd28, {24'd0, MARK_SCALE});
+    if (kind == 7)
+      assert_core_reset(80 * core_period);
+    assert_fabric_reset(fabric_period * $urandom_range(8, 12));
+
+    // other slaves' transfers take the edges ahead of the engine's
+    if (waited && at > 2)
+      void'(u_ahb.issue(other_transfer(at - 2)));
+    else
+      repeat (at - 1)
+        void'(u_ahb.issue(other_transfer(0)));
+
+    k = $urandom_range(CHANNELS - 1);
+    case (kind)
+      0: begin
+        value = {27'($urandom), 5'($urandom_range(1, 31))};
+        address = ADDR_SHIFT;
+        expected = {27'd0, value[4:0]};
+        staging.shift = value[4:0];
+      end
+      1: begin
+        value = {31'($urandom), 1'b1};
+        address = ADDR_CONTROL;
+        expected = 32'd1;
+        staging.bypass = 1'b1;
+      end
+      2: begin
+        value = {24'($urandom), 8'($urandom_range(2, 255))};
+        if (value[7:0] == MARK_SCALE)
+          value[7:0] = ~MARK_SCALE;
+        address = ADDR_SCALE + 12'(4 * k);
+        expected = {24'd0, value[7:0]};
+        staging.scale[k] = value[7:0];
+      end
+      3: begin
+        address = ADDR_ID;
+        expected = ID_VALUE;
+      end
+      4: begin
+        address = ADDR_STATUS;
+        expected = 32'd0;
+      end
+      5: begin
+        address = k % 3 == 0 ? ADDR_CONTROL : k % 3 == 1 ? ADDR_SHIFT : ADDR_SCALE + 12'(4 * k);
+        expected = k % 3 == 2 ? 32'd1 : 32'd0;
+      end
+      default: begin
+        value = {31'($urandom), 1'b1};
+        address = ADDR_APPLY;
+      end
+    endcase
+    command = ahb_transfer(kind < 3 || kind > 5, address, value, kind == 7 ? RESP_ERROR : RESP_OKAY);
+    if (!command.write) begin
+      command.check_data = 1'b1;
+      command.expect_data = expected;
+      if (kind == 4)
+        command.data_mask = ~(32'd1 << STATUS_SATURATED);
+    end
+    id = u_ahb.issue(command);
+
+    // STATUS in the data phase of the APPLY write
+    if (kind == 6) begin
+      void'(u_ahb.issue_read(ADDR_STATUS, RESP_OKAY, 1'b1, 32'd1, ~(32'd1 << STATUS_SATURATED)));
+      u_score.apply_open(CONFIG_RESET, 0, 1'b0);
+    end
+    if (kind == 7)
+      void'(u_ahb.issue_read(ADDR_STATUS, RESP_OKAY, 1'b1, 32'd4, ~(32'd1 << STATUS_SATURATED)));
+
+    release_fabric_reset();
+    release_at = $realtime;
+    u_ahb.wait_all();
+    check_taken(id, fabric_rise_after(release_at) + (at - 1) * fabric_period, "transfer after the fabric release");
+
+    if (kind < 3) begin
+      u_ahb.read_check(address, expected);
+      check_some_staging(staging);
+    end
+
+    // performed at the fifth fabric edge after the release, or the sixth
+    ended = fabric_rises_between(release_at, u_ahb.done_at[id]);
+    last = command.write && kind != 7 ? 7 : 8;
+    if (ended < last - 1 || ended > last)
+      fail($sformatf("release_transfer: %s of %03h taken at fabric edge %0d after the release ended at edge %0d, not %0d or %0d",
+                     command.write ? "write" : "read", address, at, ended, last - 1, last));
+    if (kind == 6) begin
+      wait_apply_done();
+      u_score.apply_close();
+      put_segments(3, 1, 4);
+      put_flush();
+      drain();
+    end
+    if (kind == 7) begin
+      release_core_reset();
+      wait_core_reset_status(1'b0);
+      u_ahb.read_check(ADDR_STATUS, 32'd0, ~(32'd1 << STATUS_SATURATED));
+      new_weights();
+      push_weight_load(1'b1);
+      push_fill(plan_fill(16, 0));
+      put_swap();
+      put_segments(2, 1, 4);
+      put_flush();
+      drain();
+    end
+  endtask
+
+  task automatic run_release_transfer();
+    watchdog_cycles = 60000;
+    bring_up(random_config(), 16);
+    u_ahb.default_slave = 1'b1;
+    for (int at = 1; at <= 5; at++)
+      for (int kind = 0; kind < 8; kind++)
+        release_transfer(at, kind, 1'((at + kind) % 2));
+    u_ahb.default_slave = 1'b0;
+  endtask
+
+  // status snapshot after a fabric reset
+
+  real result_times[$];
+  real edge_times[$];
+
+  always @(posedge core_clk) begin
+    if (armed && core_rst_n && result_valid && result_ready)
+      result_times.push_back($realtime);
+    if (armed && core_rst_n && edge_valid && edge_ready)
+      for (int r = 0; r < 2; r++)
+        if (edge_data[128*r + 96 +: 2] == RECORD_EDGE)
+          edge_times.push_back($realtime);
+  end
+
+  always @(negedge core_rst_n) begin
+    result_times.delete();
+    edge_times.delete();
+  end
+
+  function automatic int count_before(ref real times[$], input real t);
+    int low;
+    int high;
+    low = 0;
+    high = times.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (times[middle] < t)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // oldest snapshot that a read may return, counted back from the end of its data phase
+  function automatic real snapshot_age();
+    return 8 * core_period + 12 * fabric_period;
+  endfunction
+
+  task automatic snapshot_fabric_reset(int length, logic [11:0] address);
+    int ids[$];
+    logic [31:0] last;
+    string name;
+    real release_at;
+    name = address == ADDR_RESULT_COUNT ? "RESULT_COUNT" : "EDGE_COUNT";
+    assert_fabric_reset(length * fabric_period);
+    for (int i = 0; i < 24; i++)
+      ids.push_back(u_ahb.issue_read(address, RESP_OKAY, 1'b0, '0, '0));
+    release_fabric_reset();
+    release_at = $realtime;
+    u_ahb.wait_all();
+
+    // a value was taken after the release and at most the snapshot age before its read ended
+    last = '0;
+    foreach (ids[i]) begin
+      logic [31:0] value;
+      real ended;
+      real oldest;
+      int least;
+      int most;
+      value = u_ahb.read_data[ids[i]];
+      ended = u_ahb.done_at[ids[i]];
+      if (value == 0 && last != 0)
+        fail($sformatf("snapshot_fabric: %s read 0 after %0d", name, last));
+      if (value < last)
+        fail($sformatf("snapshot_fabric: %s fell from %0d to %0d", name, last, value));
+      last = value;
+      if (value == 0)
+        continue;
+      oldest = ended - snapshot_age();
+      if (oldest < release_at)
+        oldest = release_at;
+      least = count_before(result_times, oldest);
+      most = address == ADDR_RESULT_COUNT ? count_before(result_times, ended) : count_before(edge_times, ended);
+      if (value < least || value > most) begin
+        string age;
+        age = "";
+        if (address == ADDR_RESULT_COUNT && value < least)
+          age = $sformatf(", taken at least %0.1f ns before the read ended", ended - result_times[value]);
+        fail($sformatf("snapshot_fabric: %s %0d read %0.3f ns after a fabric reset of %0d cycles, expected %0d to %0d%s",
+                       name, value, ended - release_at, length, least, most, age));
+      end
+    end
+    if (last == 0)
+      fail($sformatf("snapshot_fabric: %s still 0 %0.1f ns after a fabric reset", name,
+                     u_ahb.done_at[ids[ids.size() - 1]] - release_at));
+  endtask
+
+  task automatic run_snapshot_fabric();
+    int lengths[5];
+    watchdog_cycles = 60000;
+    lengths = '{8, 12, 20, 40, 80};
+    bring_up(random_config(), 16);
+    u_sink.ready_percent = 100;
+
+    // single-edge segments at about the rate that eight tiles complete them, results flowing before the first reset
+    u_edge.gap_percent = 67;
+    put_segments(100, 1, 1);
+    cycles(150);
+    foreach (lengths[i]) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        put_segments(int'(0.7 * (lengths[i] * fabric_period + 200.0) / core_period), 1, 1);
+        end_beat();
+        cycles($urandom_range(40, 80));
+        random_delay(fabric_period);
+        snapshot_fabric_reset(lengths[i], pass == 0 ? ADDR_RESULT_COUNT : ADDR_EDGE_COUNT);
+      end
+    end
+    u_edge.gap_percent = 0;
+  endtask
+
+  // core reset just ahead of a RESULT_COUNT read
+
+  // weights, a small fill and single-edge segments, waiting at the ports for the next release
+  function automatic void restart_job(int segments);
+    new_weights();
+    push_weight_load(1'b1);
+    push_fill(plan_fill(4, 0));
+    put_swap();
+    put_segments(segments, 1, 1);
+    put_flush();
+    end_beat();
+  endfunction
+
+  // the core release is on the grid, so the status round runs the same way after every release; RESULT_COUNT
+  // is read at every fabric edge of the window, the even ones after one release and the odd ones after the next
+  task automatic find_copies(real lead, int edges, ref real release_at, ref int copies[$]);
+    logic [31:0] seen[int];
+    for (int pass = 0; pass < 2; pass++) begin
+      int ids[$];
+      real first;
+      restart_job(96);
+      release_core_reset();
+      first = fabric_rise_after(release_at + lead);
+      #(first + (pass - 1.5) * fabric_period - $realtime);
+      for (int offset = pass; offset <= edges + 1; offset += 2)
+        ids.push_back(u_ahb.issue_read(ADDR_RESULT_COUNT, RESP_OKAY, 1'b0, '0, '0));
+      u_ahb.wait_all();
+      foreach (ids[i]) begin
+        check_taken(ids[i], first + (pass + 2 * i) * fabric_period, "RESULT_COUNT read of the copy search");
+        seen[pass + 2 * i] = u_ahb.read_data[ids[i]];
+      end
+      drain();
+      grid_core_reset(release_at);
+    end
+
+    // a copy at edge c changes the value read at c in one pass and at c + 1 in the other
+    for (int offset = 2; offset < edges; offset++)
+      if (seen[offset] != seen[offset - 2] && seen[offset + 1] != seen[offset - 1])
+        copies.push_back(offset);
+    if (copies.size() == 0)
+      fail($sformatf("bench: RESULT_COUNT took no new copy in %0d fabric edges of traffic", edges));
+  endtask
+
+  // the read is taken at the first fabric edge after the fall and its data at the second
+  task automatic core_reset_before_read(real lead, int offset, real ahead, ref real release_at);
+    real read_edge;
+    real fall;
+    int least;
+    int most;
+    int id;
+    logic [31:0] value;
+    restart_job(8);
+    release_core_reset();
+    read_edge = fabric_rise_after(release_at + lead) + offset * fabric_period;
+    fall = read_edge - ahead;
+    while (edge_distance(fall) < 0.035)
+      fall += ahead > fabric_period / 2.0 ? 0.012 : -0.012;
+    #(read_edge - 1.5 * fabric_period - $realtime);
+    id = u_ahb.issue_read(ADDR_RESULT_COUNT, RESP_OKAY, 1'b0, '0, '0);
+    #(fall - $realtime);
+
+    // the count before the fall, and the least a snapshot young enough for the read can hold
+    least = count_before(result_times, read_edge + 2 * fabric_period - snapshot_age());
+    most = result_times.size();
+    if (least == 0)
+      fail("bench: no result accepted early enough ahead of the snapshot_core read");
+
+    // the next release falls on the grid
+    release_at = grid_origin + 3.0 * fabric_period * $ceil((fall + 16 * core_period - grid_origin) / (3.0 * fabric_period));
+    assert_core_reset(release_at - fall);
+    if ($realtime > fall + 0.001)
+      fail("bench: snapshot_core moved the fall of core_rst_n off its planned time");
+    u_ahb.wait_for(id);
+    check_taken(id, read_edge, "RESULT_COUNT read after the fall of core_rst_n");
+    value = u_ahb.read_data[id];
+    if (value < least || value > most)
+      fail($sformatf("snapshot_core: RESULT_COUNT %0d with core_rst_n falling %0.3f ns before the read was taken, expected the count from before the reset, %0d to %0d",
+                     value, read_edge - fall, least, most));
+  endtask
+
+  // the fall sweeps one fabric cycle in 0.1 ns steps at each edge where a copy is made, and five steps at the
+  // edges either side
+  task automatic run_snapshot_core();
+    localparam int EDGES = 12;
+    int copies[$];
+    real release_at;
+    real lead;
+    watchdog_cycles = 200000;
+    bring_up(random_config(), 16);
+    put_flush();
+    drain();
+    lead = 150.0 + snapshot_age();
+    grid_core_reset(release_at);
+    find_copies(lead, EDGES, release_at, copies);
+    $display("%s: RESULT_COUNT takes a new copy at fabric edge %0d of the window", test_name, copies[0]);
+    for (int side = -1; side <= 1; side++)
+      for (int step = 0; step < 25; step++)
+        if (side == 0 || step % 6 == 0)
+          core_reset_before_read(lead, copies[0] + side, fabric_period - 0.04 - 0.1 * step, release_at);
+    restart_job(4);
+    release_core_reset();
+  endtask
+
   // random two-state start
 
   // the core reset falls before the first core edge, since the RTL's assertions are disabled only by the
@@ -2202,6 +2564,9 @@ module emu_tb;
         "reset_status": run_reset_status();
         "reset_release": run_reset_release();
         "reset_overlap": run_reset_overlap();
+        "release_transfer": run_release_transfer();
+        "snapshot_fabric": run_snapshot_fabric();
+        "snapshot_core": run_snapshot_core();
         "reset_random": begin
           if (i > 0)
             fail("bench: reset_random starts from power-up, so it must come first in +test=");

@@ -28,6 +28,10 @@ module emu_tb_ahb_master
   logic other_active = 1'b0;
   int other_left = 0;
 
+  // with default_slave set, the default slave holds the data phase through a fabric reset, so the bus takes
+  // the first address phase after the release whatever ahb_hreadyout does
+  logic default_slave = 1'b0;
+
   // a transfer taken in the first fabric edges after the release is held
   // until the register interface has left reset
   localparam int HELD_EDGES = 5;
@@ -40,6 +44,7 @@ module emu_tb_ahb_master
   logic [1:0] response[int];
   logic [31:0] read_data[int];
   real taken_at[int];
+  real done_at[int];
 
   int idle_percent = 0;
   int transfers = 0;
@@ -66,6 +71,7 @@ module emu_tb_ahb_master
       return;
     response[command.id] = resp;
     read_data[command.id] = data;
+    done_at[command.id] = $realtime;
     finished[command.id] = 1'b1;
   endfunction
 
@@ -85,15 +91,14 @@ module emu_tb_ahb_master
     logic transfer;
     logic [1:0] resp;
     command = data_phase;
-    if (command.other_waits > 0) begin
-      if (!ahb_hreadyout || ahb_hresp)
+    if (command.other) begin
+      if ((!ahb_hreadyout && release_edges > HELD_EDGES) || ahb_hresp)
         fail("slave not idle during another slave's data phase");
       if (!ready) begin
         other_left--;
         other_ready <= other_left == 0;
       end else begin
         data_active = 1'b0;
-        other_active <= 1'b0;
         complete(command, RESP_OKAY, '0);
       end
       return;
@@ -154,7 +159,7 @@ module emu_tb_ahb_master
       if (data_active)
         complete(data_phase, RESP_ABANDONED, '0);
       data_active = 1'b0;
-      other_active <= 1'b0;
+      other_active <= default_slave;
       other_ready <= 1'b1;
       if (address_phase.id >= 0)
         complete(address_phase, RESP_ABANDONED, '0);
@@ -166,7 +171,7 @@ module emu_tb_ahb_master
       if (release_edges <= HELD_EDGES)
         release_edges++;
       ready = ahb_hready;
-      read_ends = data_active && ready && data_phase.other_waits == 0 && data_phase.select && data_phase.trans[1]
+      read_ends = data_active && ready && !data_phase.other && data_phase.select && data_phase.trans[1]
                   && !data_phase.write;
       if (read_held && !read_ends && ahb_hrdata != held_data)
         fail($sformatf("ahb_hrdata changed to %08h outside a read, the last read returned %08h", ahb_hrdata,
@@ -182,11 +187,9 @@ module emu_tb_ahb_master
         data_waits = 0;
         error_seen = 1'b0;
         ahb_hwdata <= address_phase.write ? address_phase.wdata : $urandom;
-        if (address_phase.other_waits > 0) begin
-          other_active <= 1'b1;
-          other_ready <= 1'b0;
-          other_left = address_phase.other_waits;
-        end
+        other_active <= address_phase.other;
+        other_ready <= address_phase.other_waits == 0;
+        other_left = address_phase.other_waits;
         if (commands.size() > 0 && !commands[0].in_reset && $urandom_range(99) >= idle_percent)
           present(commands.pop_front());
         else

@@ -118,7 +118,17 @@ module emu_tb_port_rules
     fabric_resets++;
   end
 
+  // apart from the force in reset, ahb_hreadyout is a register and moves only at a rising fabric edge
+  real fabric_rise = -1.0;
+
+  always @(ahb_hreadyout) begin
+    if (armed && fabric_rst_n === 1'b1 && $realtime != fabric_rise)
+      fail($sformatf("ahb_hreadyout became %0d between fabric edges, %0.3f ns after the last one", ahb_hreadyout,
+                     $realtime - fabric_rise));
+  end
+
   always @(posedge fabric_clk) begin
+    fabric_rise = $realtime;
     if (!fabric_rst_n) begin
       if (armed && !ahb_hreadyout)
         fail("ahb_hreadyout low while fabric_rst_n is low");
