@@ -5,10 +5,13 @@ source flow/eco.tcl
 read_db $::env(RESULTS)/6_eco_repair.odb
 
 # setup repair on the repair round's global routes
-# a net whose global route reaches only some of its pins stops the repair with RSZ-0074 (the top's
-# net11428, run rebuild-1). such a net is held as routed for this repair, which then starts again
+# the guides read back from the routed database can leave a net's global route reaching only some
+# of its pins, and the repair stops on such a net with RSZ-0074 (the top's net11428, run
+# rebuild-1). a dont_touch on the net did not stop it. reconnecting one load marks the net as
+# changed, and closing and opening the incremental global route routes it anew, which lets the
+# repair finish
 proc repair_setup_routed {} {
-  set held {}
+  set rerouted {}
   while 1 {
     utl::teeStringBegin
     set failed [catch {repair_timing -setup -repair_tns 100} message]
@@ -16,18 +19,25 @@ proc repair_setup_routed {} {
     if {!$failed} {
       break
     }
-    if {![regexp {RSZ-0074\] .* and net '([^']+)'} $log -> name] || [lsearch -exact $held $name] >= 0 ||
-        [llength $held] >= 20} {
+    if {![regexp {RSZ-0074\] .* and net '([^']+)'} $log -> name] || [lsearch -exact $rerouted $name] >= 0 ||
+        [llength $rerouted] >= 20} {
       error $message
     }
-    puts "eco: net $name has a partial global route and is held for the setup repair"
-    set_dont_touch [get_nets $name]
-    lappend held $name
-  }
-  foreach name $held {
-    unset_dont_touch [get_nets $name]
+    puts "eco: net $name has a partial global route and is routed again"
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    global_route -end_incremental
+    global_route -start_incremental
+    lappend rerouted $name
   }
 }
+
 if {![info exists eco_slew_mend]} {
   set eco_slew_mend location
 }
