@@ -5,36 +5,20 @@ source flow/eco.tcl
 read_db $::env(RESULTS)/6_eco_repair.odb
 
 # setup repair on the repair round's global routes
-# the guides read back from the routed database can leave a net's global route reaching only some
-# of its pins, and the repair stops on such a net with RSZ-0074 (the top's net11428, run
-# rebuild-1). a dont_touch on the net did not stop it. reconnecting one load marks the net as
-# changed, and closing and opening the incremental global route routes it anew, which lets the
-# repair finish
+# the repair can stop with RSZ-0074 on a net whose global route, read back from the routed
+# database, it cannot walk to every pin (the top's net11428 behind buffer place11428, run
+# rebuild-1). holding the net with dont_touch or routing it again did not help, and a repair
+# without buffer removal passes it, so the repair runs again that way
 proc repair_setup_routed {} {
-  set rerouted {}
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {repair_timing -setup -repair_tns 100} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {RSZ-0074\] .* and net '([^']+)'} $log -> name] || [lsearch -exact $rerouted $name] >= 0 ||
-        [llength $rerouted] >= 20} {
+  utl::teeStringBegin
+  set failed [catch {repair_timing -setup -repair_tns 100} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {RSZ-0074\] .* and net '([^']+)'} $log -> name]} {
       error $message
     }
-    puts "eco: net $name has a partial global route and is routed again"
-    set net [[ord::get_db_block] findNet $name]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-    global_route -end_incremental
-    global_route -start_incremental
-    lappend rerouted $name
+    puts "eco: the setup repair stopped at net $name and runs again without buffer removal"
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
   }
 }
 
