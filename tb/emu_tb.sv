@@ -1573,6 +1573,9 @@ module emu_tb;
   // at the same phase every time
   real grid_origin = -1.0;
 
+  // whole core periods by which a grid reset is released after the grid
+  int release_shift = 0;
+
   task automatic wait_grid();
     real grid;
     real target;
@@ -1592,7 +1595,7 @@ module emu_tb;
 
   task automatic grid_core_reset(output real release_at);
     wait_grid();
-    assert_core_reset(16 * core_period);
+    assert_core_reset((16 + release_shift) * core_period);
     release_at = core_release_time;
   endtask
 
@@ -2281,7 +2284,8 @@ module emu_tb;
       fail("bench: no result accepted early enough ahead of the snapshot_core read");
 
     // the next release falls on the grid
-    release_at = grid_origin + 3.0 * fabric_period * $ceil((fall + 16 * core_period - grid_origin) / (3.0 * fabric_period));
+    release_at = grid_origin + 3.0 * fabric_period * $ceil((fall + 16 * core_period - grid_origin) / (3.0 * fabric_period))
+                 + release_shift * core_period;
     assert_core_reset(release_at - fall);
     if ($realtime > fall + 0.001)
       fail("bench: snapshot_core moved the fall of core_rst_n off its planned time");
@@ -2293,25 +2297,49 @@ module emu_tb;
                      value, read_edge - fall, least, most));
   endtask
 
-  // the fall sweeps one fabric cycle in 0.1 ns steps at each edge where a copy is made, and five steps at the
-  // edges either side
+  // time from the last rising core edge to t
+  function automatic real core_gap(real t);
+    real first;
+    first = core_period / 2.0;
+    return t - first - core_period * $floor((t - first) / core_period + 1.0e-6);
+  endfunction
+
+  // a fall whose third core edge comes before the copying fabric edge reloads the snapshot under that copy. the
+  // falls that can do this span 0.625 ns less the gap from the last core edge to the copying edge, so the release
+  // is moved by whole core periods until that gap is under half a core period and the span is wider than the
+  // 0.1 ns step. the fall then sweeps one fabric cycle at the copying edge, and five steps at the edges either side
   task automatic run_snapshot_core();
     localparam int EDGES = 12;
     int copies[$];
     real release_at;
     real lead;
-    watchdog_cycles = 200000;
+    real copy_edge;
+    watchdog_cycles = 400000;
     bring_up(random_config(), 16);
     put_flush();
     drain();
     lead = 150.0 + snapshot_age();
-    grid_core_reset(release_at);
-    find_copies(lead, EDGES, release_at, copies);
-    $display("%s: RESULT_COUNT takes a new copy at fabric edge %0d of the window", test_name, copies[0]);
+    wait_grid();
+    for (release_shift = 0; release_shift < 8; release_shift++) begin
+      if (edge_distance(grid_origin + release_shift * core_period) < 0.05)
+        continue;
+      grid_core_reset(release_at);
+      copies.delete();
+      find_copies(lead, EDGES, release_at, copies);
+      copy_edge = fabric_rise_after(release_at + lead) + copies[0] * fabric_period;
+      if (core_gap(copy_edge) < core_period / 2.0)
+        break;
+      release_core_reset();
+    end
+    if (release_shift == 8)
+      fail("bench: snapshot_core found no release whose copying edge follows a core edge closely");
+    $display("%s: RESULT_COUNT takes a new copy at fabric edge %0d of the window, %0.3f ns after a core edge, release %0d core periods after the grid",
+             test_name, copies[0], core_gap(copy_edge), release_shift);
     for (int side = -1; side <= 1; side++)
       for (int step = 0; step < 25; step++)
         if (side == 0 || step % 6 == 0)
           core_reset_before_read(lead, copies[0] + side, fabric_period - 0.04 - 0.1 * step, release_at);
+    release_shift = 0;
     restart_job(4);
     release_core_reset();
   endtask
