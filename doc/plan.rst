@@ -679,14 +679,12 @@ The change adds 114 flops and takes 1,814 cells off the synthesized tile
 (42,213 cells). The old and new queue were proved equal at their ports by
 k-induction, and *Design review* lists the change as C1.
 
-A second change touches the top only. A fabric reset left the register
-interface deaf to address phases that a bus with other slaves takes in the
-first fabric cycles after the release, and ``ahb_hreadyout`` followed the raw
-release between edges. The slave now holds such an address phase and performs
-it once it has left reset, and a flop cleared by ``fabric_rst_n`` forces
-``ahb_hreadyout`` high, so that it changes only at fabric edges after the
-release. The status request is withdrawn while the core sees a fabric reset,
-because the first copy after the reset was a snapshot from before it, and no
-snapshot is taken while ``core_reset`` is high, because the fabric side can
-still copy the last one at its first edge after the fall. The testbench runs
-that show each fault fail on the earlier RTL.
+A second change touches the top only. The register interface holds an
+address phase that the bus takes while the slave is still in a fabric reset
+and performs it once the slave has left reset, and a flop cleared by
+``fabric_rst_n`` keeps ``ahb_hreadyout`` high, so that it changes only at
+fabric edges after the release. The status request is withdrawn while the
+core sees a fabric reset, and no snapshot is taken while ``core_reset`` is
+high. The testbench's tests ``release_transfer``, ``snapshot_fabric`` and
+``snapshot_core`` cover these rules (*Interface*, "Fabric reset alone" and
+"Status snapshot").

@@ -14,17 +14,17 @@ emu,setup_slack_ns,0.001438
 emu,synth_cells,32350
 emu,timed_endpoints,57636
 emu,wire_length_um,690294
-emu_tile,bench_cycles,15197
+emu_tile,bench_cycles,15074
 emu_tile,bench_edges_per_kcycle,666
-emu_tile,cell_area_um2,7729.76
+emu_tile,cell_area_um2,7829.88
 emu_tile,core_area_um2,17964.9
 emu_tile,die_area_um2,19142.3
 emu_tile,excepted_endpoints,4
 emu_tile,exceptions,3
-emu_tile,hold_slack_ns,0.004489
+emu_tile,hold_slack_ns,0.004189
 emu_tile,period_ns,0.9375
-emu_tile,power_mw,39.072
-emu_tile,setup_slack_ns,0.036244
-emu_tile,synth_cells,42208
-emu_tile,timed_endpoints,44300
-emu_tile,wire_length_um,380690
+emu_tile,power_mw,39.2519
+emu_tile,setup_slack_ns,0.0157
+emu_tile,synth_cells,42350
+emu_tile,timed_endpoints,44298
+emu_tile,wire_length_um,379096
