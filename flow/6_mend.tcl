@@ -13,13 +13,67 @@ unset_case_analysis [get_ports scan_en]
 set violators [slew_violators]
 puts "mend: [dict size $violators] pins over the slew limit on the ECO's extracted wires"
 
-# slew mend
+# slew and setup mend
 remove_fillers
 set before [placement_snapshot]
 set connections [connection_snapshot]
 global_route -start_incremental
 mend_routed_slew $violators
 set_case_analysis [expr {$::sdc_mode eq "shift"}] [get_ports scan_en]
+
+# the ECO's setup repair cannot buffer a net whose global route it cannot walk (RSZ-0074). the
+# top's net from apply_halt to the edge port's clock gates kept 135 um of M4 behind one buffer and
+# left -22.3 ps at SS (run rebuild-1). on each setup path under zero, the net with the largest
+# wire delay gets a buffer halfway to that load, which takes every load nearer to it than to the
+# driver
+set wires [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set longest 0
+  set wire ""
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input" &&
+        [get_property [lindex $previous 0] direction] eq "output" && $arrival - [lindex $previous 1] > $longest} {
+      set longest [expr {$arrival - [lindex $previous 1]}]
+      set wire [list [get_full_name [lindex $previous 0]] [get_full_name $pin] $longest]
+    }
+    set previous [list $pin $arrival]
+  }
+  if {$wire ne ""} {
+    set net [[sta_pin [lindex $wire 0]] net]
+    if {![dict exists $wires [get_full_name $net]]} {
+      dict set wires [get_full_name $net] $wire
+    }
+  }
+}
+set setup_buffers 0
+dict for {name wire} $wires {
+  lassign $wire driver_name load_name longest
+  set driver [sta::sta_to_db_pin [sta_pin $driver_name]]
+  set load [sta::sta_to_db_pin [sta_pin $load_name]]
+  if {$driver eq "NULL" || $load eq "NULL"} continue
+  set net [$driver getNet]
+  lassign [pin_centre $driver] driver_x driver_y
+  lassign [pin_centre $load] load_x load_y
+  set x [expr {($driver_x + $load_x) / 2}]
+  set y [expr {($driver_y + $load_y) / 2}]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_centre $iterm] pin_x pin_y
+    if {abs($pin_x - $x) + abs($pin_y - $y) < abs($pin_x - $driver_x) + abs($pin_y - $driver_y)} {
+      lappend pins [sta_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name setup_mend_$setup_buffers -net_name setup_mend_net_$setup_buffers
+  puts "mend: $driver_name to $load_name, wire $longest, buffer for [llength $pins] loads"
+  incr setup_buffers
+}
+
 set mirror_list $::env(RESULTS)/objects/6_mend_mirror.txt
 set mirrored_nets [mirror_cells $mirror_list]
 set moved [legalize $before]
