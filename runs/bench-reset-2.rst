@@ -110,4 +110,8 @@ six threads) with two survivors in control logic, both in the reduction::
 
 These are the two survivors of the top draw before the RTL change (104 and
 109 in mutant-proof-1). The draw now numbers the second one 110, because
-the changed modules add mutants to it.
+the changed modules add mutants to it. The top draw catches 30 of 30 and 18
+of 20 in control logic.
+
+``signoff run signoff/emu.toml --only coverage`` took 358 s and gives 99.4%
+of lines (1,142 of 1,149) and 99.3% of branches (610 of 614) at the top.

@@ -460,6 +460,26 @@ not produce.
      - -
      - -
      - :doc:`tile-cts-4`
+   * - rebuild-1
+     - emu_tile
+     - clean build through ECO, mend and finish, then the whole run (signoff-tile-10)
+     - +15.7 (extracted)
+     - 0 (extracted)
+     - +4.2 (extracted)
+     - 0
+     - 0
+     - 7,830
+     - :doc:`rebuild-1`
+   * - rebuild-1
+     - emu
+     - clean build through the ECO (closing round after one DRT-1231 stop), mend in progress
+     - -22.3 (extracted, after the ECO)
+     - -37.2 (extracted)
+     - +1.5 (extracted)
+     - 0
+     - 0 (ECO)
+     - -
+     - :doc:`rebuild-1`
 
 Sign-off runs
 -------------
@@ -488,4 +508,6 @@ top's clock step, :doc:`flat-3`, :doc:`flat-4`, :doc:`flat-5` and, on the mended
 an ECO) and :doc:`report-order-1` (the stages' port budgets against the whole
 run's), and the tree probe after it is :doc:`tile-cts-4`. Where the ECO stage spends its time, with its probes, is in :doc:`eco-time-1`,
 and the ECO in one repair round and a closing round, as two stages, in
-:doc:`eco-time-2`.
+:doc:`eco-time-2`. The tests for transfers after a fabric release and for
+the status snapshot at each reset are in :doc:`bench-reset-2`, and the whole
+run on rebuild-1's tile in :doc:`signoff-tile-10`.

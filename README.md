@@ -16,12 +16,19 @@ commit 369a9a2. An address phase that the bus takes in the first fabric cycles
 after a fabric reset is now held and performed, `ahb_hreadyout` changes only
 at fabric edges after the release, and the status snapshot is fresh after a
 fabric reset and stable at a core reset (see `doc/interface.rst`, "Fabric
-reset alone" and "Status snapshot"). The tiles' RTL did not change. Both
-levels are being laid out again from a clean `build/` with this RTL (run
-rebuild-1), and no layout of it has reached sign-off yet. The figures in the
-table below come from the layouts of the earlier RTL, tile-mend-3 and
-top-mend-2, whose whole runs gave SIGNOFF PASS at `emu_tile`
-(signoff-tile-8) and at `emu` (signoff-top-9). The design is **not signed
+reset alone" and "Status snapshot"). The testbench's tests
+`release_transfer`, `snapshot_fabric` and `snapshot_core` fail on the
+earlier RTL and pass on this one (bench-reset-2). The tiles' RTL did not
+change. Both levels were laid out again from a clean `build/` with this RTL
+(run rebuild-1). The tile gives SIGNOFF PASS (signoff-tile-10). The top has been routed
+and through its ECO, which left SS setup at -22.3 ps on two clock-gate
+enables, and its mend stage, which buffers that wire, had not finished when
+this was written, so the top's whole run and the flat checks of rebuild-1
+are still to be made.
+The figures in the table below come from the layouts of the earlier RTL,
+tile-mend-3 and top-mend-2, whose whole runs gave SIGNOFF PASS at
+`emu_tile` (signoff-tile-8) and at `emu` (signoff-top-9), except where a
+row names rebuild-1. The design is **not signed
 off**, and release 1.0 has not been made.
 
 The clock limits of 595 ps of insertion and 100 ps of skew hold with the 5%
@@ -34,8 +41,10 @@ bound without pessimism removal was 144.0 ps at SS.
 
 Open, with the run that shows each:
 
-- The layouts of the current RTL (rebuild-1), their whole runs and the flat
-  checks.
+- The top of the current RTL (rebuild-1): its mend, finish and whole run,
+  and the flat checks on both levels. After its ECO two clock-gate enables
+  of the edge port were at -22.3 ps and -14.9 ps at SS, behind 135 um of M4
+  that the resizer could not buffer (RSZ-0074).
 - Flat insertion with derate: 619.7 ps at SS against 595 ps (flat-6). The
   trunk and H-tree take 370.6 to 380.7 ps without derate against a share of
   355 ps (*Plan*, "Clock distribution"). Listed in `signoff/pending`.
@@ -51,8 +60,9 @@ Open, with the run that shows each:
   (release-1, tile-cts-4).
 - The early run's scan-port exceptions (`tool:` row in `signoff/pending`).
 - Two mutant survivors change only the latency of a result, which the
-  specification leaves free: 21 of the tile draw and 109 of the top draw
-  (mutants-3, mutant-proof-1).
+  specification leaves free: 21 of the tile draw and 110 of the top draw,
+  numbered 109 before the RTL change (mutants-3, mutant-proof-1,
+  bench-reset-2).
 
 `signoff/pending` holds a fault of the command's early run (see Tools) and
 the project's own rows for the two clock figures.
@@ -73,26 +83,26 @@ the flat checks and the top's whole run were made on tile-mend-3. The top's
 tree was built against the tile's tree-stage clock report, which its ECO's
 clock step then corrects.
 
-| target | specification | first full pass | final layouts | run |
-|---|---|---|---|---|
-| core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +36.2 ps, top +1.4 ps, flat +1.4 ps | signoff-tile-8, signoff-top-9, flat-6 |
-| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | signoff-tile-8, signoff-top-9, flat-6 |
-| insertion, flat, with 5% derate | at most 595 ps | 602.0 to 727.5 ps at SS without derate (missed) | 619.7 ps at SS (missed), 451.2 ps at FF; without derate 590.2 ps and 429.7 ps | flat-6 |
-| skew, flat, with 5% derate and pessimism removal | at most 100 ps | 125.6 ps at SS without derate (missed) | not measured; without derate 69.4 ps at SS, 52.0 ps at FF; bound without pessimism removal 144.0 ps and 104.8 ps | flat-6 |
-| slew | at most 320 ps | tile 183 pins, top 25 pins over | none over, worst tile 313.6 ps, top 319.5 ps | signoff-tile-8, signoff-top-9 |
-| throughput | at least 666 edges per 1000 cycles | 666 | 666 | signoff-tile-8 |
-| tile cells | planned 54,000 (estimate 27,000) | 44,027 | 42,208 | signoff-tile-8 |
-| top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | same RTL | synthesis-1 |
-| starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | tile-cts-3, `make metrics` (flat-6) |
-| die outline | frozen at RTL freeze | 621.648 x 310.770 um, tile 142.938 x 133.920 um (19,142 um²) | same, goals 193,200 um² and 19,150 um² met | signoff-tile-8, signoff-top-9 |
-| channels between tiles | at most 12 um | 9.990 um | 9.990 um | `make metrics` (flat-6) |
-| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | `make metrics` (flat-6) |
-| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | `make metrics` (flat-6) |
-| testbench coverage | 90% of lines and branches | 99.2% lines, 99.2% branches (tile) | 99.2%, 99.2% (tile) | signoff-tile-8 |
-| mutants | 85% of 30, 70% of 20 in control | tile draw 29 of 30 and 18 of 20 | tile draw 96.7% and 100% with the testbench's own tile (96.7% and 95% before), top draw 100% and 90%, its survivor 104 proved to change no output | mutants-4, mutant-proof-1, signoff-tile-8, signoff-top-9 |
-| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-6) |
-| routing | no violation | tile 0, top 0 | tile 0, top 0 | tile-mend-3, top-mend-2 |
-| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | signoff-tile-8, signoff-top-9 |
+| target | specification | first full pass | final layouts of the earlier RTL | rebuild-1 (current RTL) | run |
+|---|---|---|---|---|---|
+| core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +36.2 ps, top +1.4 ps, flat +1.4 ps | tile +15.7 ps, top -22.3 ps after its ECO, mend not finished, flat not measured | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
+| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | tile +4.2 ps, top +1.5 ps after its ECO, flat not measured | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
+| insertion, flat, with 5% derate | at most 595 ps | 602.0 to 727.5 ps at SS without derate (missed) | 619.7 ps at SS (missed), 451.2 ps at FF; without derate 590.2 ps and 429.7 ps | not measured | flat-6, rebuild-1 |
+| skew, flat, with 5% derate and pessimism removal | at most 100 ps | 125.6 ps at SS without derate (missed) | not measured; without derate 69.4 ps at SS, 52.0 ps at FF; bound without pessimism removal 144.0 ps and 104.8 ps | not measured | flat-6, rebuild-1 |
+| slew | at most 320 ps | tile 183 pins, top 25 pins over | none over, worst tile 313.6 ps, top 319.5 ps | none over, worst tile 318.2 ps, top 2 pins over after its ECO, mend not finished | signoff-tile-8, signoff-top-9, rebuild-1 |
+| throughput | at least 666 edges per 1000 cycles | 666 | 666 | 666 | signoff-tile-8, rebuild-1 |
+| tile cells | planned 54,000 (estimate 27,000) | 44,027 | 42,208 | 42,350 | signoff-tile-8, rebuild-1 |
+| top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | same RTL | 32,231 in the synthesis report | synthesis-1, rebuild-1 |
+| starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | not measured | tile-cts-3, `make metrics` (flat-6), rebuild-1 |
+| die outline | frozen at RTL freeze | 621.648 x 310.770 um, tile 142.938 x 133.920 um (19,142 um²) | same, goals 193,200 um² and 19,150 um² met | same | signoff-tile-8, signoff-top-9, rebuild-1 |
+| channels between tiles | at most 12 um | 9.990 um | 9.990 um | not measured | `make metrics` (flat-6), rebuild-1 |
+| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | not measured | `make metrics` (flat-6), rebuild-1 |
+| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | not measured | `make metrics` (flat-6), rebuild-1 |
+| testbench coverage | 90% of lines and branches | 99.2% lines, 99.2% branches (tile) | 99.2%, 99.2% (tile) | 99.5%, 99.7% (tile), 99.4%, 99.3% (top) | signoff-tile-8, signoff-tile-10, bench-reset-2 |
+| mutants | 85% of 30, 70% of 20 in control | tile draw 29 of 30 and 18 of 20 | tile draw 96.7% and 100% with the testbench's own tile (96.7% and 95% before), top draw 100% and 90%, its survivor 104 proved to change no output | tile draw 96.7% and 100%, top draw 100% and 90%, survivors 104 and 110 (bench-reset-2) | mutants-4, mutant-proof-1, signoff-tile-8, signoff-top-9, rebuild-1 |
+| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | 2 of 2, top not run | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-6), rebuild-1 |
+| routing | no violation | tile 0, top 0 | tile 0, top 0 | tile 0, top 0 after its ECO | tile-mend-3, top-mend-2, rebuild-1 |
+| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | tile 0.75%, top not measured | signoff-tile-8, signoff-top-9, rebuild-1 |
 
 Timing figures of paths through the SRAMs rest on their typical-only views
 and are estimates: setup and hold at both levels and flat, and the SRAM clock
@@ -148,7 +158,10 @@ The ECO runs in two stages at each level. The repair stage
 (`6_eco_repair.odb`) repairs slew, setup and hold on the extracted wires of
 the route and routes the changed nets once. The closing stage (`6_eco.odb`)
 repairs what the repair round's extracted wires still show and routes again
-only if it changed something. The router can stop at a pin whose access
+only if it changed something. Where its setup repair stops on a net whose
+global route the resizer cannot walk (RSZ-0074), it runs again without
+buffer removal, and the mend stage then puts a buffer halfway along the
+longest wire of each setup path still under zero (rebuild-1). The router can stop at a pin whose access
 points all lie outside one of its workers (DRT-1231). Make then mirrors that
 cell in its row and runs the stage again, up to four times, and each stage's
 list of such cells (`objects/*_mirror.txt`) is kept while it is newer than
