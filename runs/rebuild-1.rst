@@ -111,7 +111,7 @@ edge port stay under zero at SS (-22.3 ps and -14.9 ps)::
 The flop sits in the second column's clock region and its net runs 135 um
 of M4 west to ``place11426``, 116.6 ps with the buffer, which is the net that
 the repair could not buffer. The mend stage now puts a buffer halfway along
-the longest wire of each setup path under zero (commit after 7df92c8). On
+the longest wire of each setup path under zero (commit 3ccf2a1). On
 this database it placed one buffer for ``place11426`` and ``_43039_`` (69 ps
 of wire) and mended two slew pins, 9 nets in all. The tile's mend stage
 found no setup path under zero, so its result stands.
