@@ -112,7 +112,7 @@ runs, and they are not edited by hand.
 
 .. table made by make port-table (flow/flat/flat_report.py) from the flat timing runs, not edited by hand
 
-Timed flat by ``make flat-timing`` on the layouts of tile-mend-3 and top-mend-2, in ``func``.
+Timed flat by ``make flat-timing`` on the layouts of rebuild-1, in ``func``.
 Slack is in ps, and -- marks a port group through which no path is timed.
 
 Setup at SS:
@@ -120,31 +120,31 @@ Setup at SS:
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 port                  direction  N0     N1     N2     N3     S0     S1     S2     S3
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
-``cfg_bypass``        input      436.4  539.9  535.2  435.1  433.4  537.3  530.3  429.2
-``cfg_scale``         input      422.0  578.7  566.9  352.5  419.0  574.8  568.2  351.1
-``cfg_shift``         input      368.2  476.0  459.2  303.0  366.4  473.7  456.2  301.4
-``edge_close``        input      438.2  600.1  586.6  351.5  397.6  595.5  551.1  337.3
-``edge_dst``          input      542.5  532.6  539.5  381.8  543.4  532.4  539.6  382.3
-``edge_first``        input      479.2  599.6  565.2  473.9  474.5  597.8  562.4  472.0
-``edge_rbf``          input      478.4  474.8  454.6  354.1  477.9  471.5  453.0  354.1
-``edge_src``          input      591.5  600.2  581.1  431.5  586.1  601.6  578.5  431.6
-``edge_tag``          input      521.6  606.0  587.7  413.3  521.5  605.5  587.4  413.3
-``edge_valid``        input      457.0  606.6  552.9  387.8  450.0  599.6  588.8  318.5
-``fill_addr``         input      465.3  483.8  473.5  311.1  465.0  484.4  474.0  311.7
-``fill_buffer``       input      449.9  557.8  535.2  400.9  447.0  557.0  535.1  401.1
-``fill_data``         input      519.7  516.8  497.3  373.0  526.3  522.7  509.0  378.8
-``fill_valid``        input      579.3  565.3  576.6  439.7  578.7  566.2  576.9  440.4
-``fill_weight``       input      557.7  563.0  549.2  416.3  556.9  563.6  549.7  417.3
-``result_credit``     input      588.6  544.8  549.6  465.9  585.4  533.7  454.5  524.3
-``rst_n``             input      473.7  563.6  558.7  447.0  470.2  563.8  558.5  441.5
+``cfg_bypass``        input      420.2  534.4  518.5  399.8  416.7  530.0  513.4  395.2
+``cfg_scale``         input      349.9  508.2  521.5  380.5  347.2  506.3  519.9  378.3
+``cfg_shift``         input      466.6  573.7  540.3  485.6  460.5  571.2  535.7  480.1
+``edge_close``        input      454.3  579.4  535.8  414.8  471.5  566.7  563.8  353.6
+``edge_dst``          input      550.2  554.3  546.3  394.8  551.9  557.6  547.9  397.5
+``edge_first``        input      487.2  604.3  572.9  466.5  485.3  602.4  570.1  462.1
+``edge_rbf``          input      442.4  454.7  435.8  374.3  443.4  455.4  437.3  367.4
+``edge_src``          input      560.1  567.5  551.7  388.2  559.3  567.9  550.8  386.1
+``edge_tag``          input      495.4  596.3  580.6  418.2  495.1  595.8  580.4  417.1
+``edge_valid``        input      474.9  590.0  580.8  379.0  426.2  593.3  488.7  376.6
+``fill_addr``         input      474.6  494.8  465.7  327.1  481.0  497.1  470.2  328.9
+``fill_buffer``       input      372.6  553.2  537.4  416.4  373.4  553.5  538.2  417.2
+``fill_data``         input      406.9  459.1  452.4  280.5  407.5  463.1  456.3  282.1
+``fill_valid``        input      532.1  541.6  537.0  382.6  531.6  541.3  536.9  383.0
+``fill_weight``       input      564.6  561.3  546.7  431.0  564.3  560.3  546.2  430.5
+``result_credit``     input      628.7  605.0  654.9  587.4  624.3  633.3  614.5  599.6
+``rst_n``             input      482.9  599.3  574.2  483.3  482.7  599.5  574.2  481.7
 ``scan_en``           input      --     --     --     --     --     --     --     --
 ``scan_in``           input      --     --     --     --     --     --     --     --
-``edge_credit``       output     615.1  739.2  644.4  464.9  573.7  733.2  641.9  426.4
-``edge_read``         output     631.7  750.5  622.2  468.5  616.3  740.9  582.0  446.4
-``edge_read_tag``     output     598.8  689.7  577.3  453.1  588.7  679.8  586.9  448.6
-``result_data``       output     699.1  699.9  686.3  694.9  685.0  691.5  691.5  687.2
-``result_saturated``  output     577.2  691.1  583.5  656.2  569.5  679.4  567.1  640.8
-``result_valid``      output     394.0  452.9  446.6  345.3  424.9  455.4  474.8  394.9
+``edge_credit``       output     598.7  720.4  647.5  456.9  583.7  715.6  620.5  429.4
+``edge_read``         output     589.0  724.5  593.7  482.1  613.6  724.1  590.8  462.7
+``edge_read_tag``     output     587.2  672.0  603.4  482.8  606.3  670.7  579.8  474.6
+``result_data``       output     691.9  691.4  678.8  692.7  677.6  677.9  685.5  677.2
+``result_saturated``  output     598.2  726.1  614.4  472.2  590.2  721.0  564.5  453.1
+``result_valid``      output     397.9  427.2  432.3  354.0  428.8  470.0  378.0  387.0
 ``scan_out``          output     --     --     --     --     --     --     --     --
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 
@@ -153,32 +153,32 @@ Hold at FF:
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 port                  direction  N0     N1     N2     N3     S0     S1     S2     S3
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
-``cfg_bypass``        input      156.3  87.3   84.0   145.9  158.7  89.7   88.4   150.5
-``cfg_scale``         input      96.8   55.1   51.1   114.1  94.5   52.1   49.1   110.9
-``cfg_shift``         input      120.1  48.5   52.7   118.4  121.4  49.7   54.4   122.8
-``edge_close``        input      171.9  71.7   76.6   215.0  191.5  75.7   84.1   218.1
-``edge_dst``          input      54.2   59.7   66.3   144.7  53.4   58.9   64.1   143.6
-``edge_first``        input      131.2  65.3   79.6   137.5  135.0  66.9   82.3   138.9
-``edge_rbf``          input      52.3   49.5   57.8   125.7  55.1   54.9   61.3   129.2
-``edge_src``          input      59.9   56.3   67.5   129.6  61.8   57.4   68.3   129.6
-``edge_tag``          input      117.9  63.8   71.3   177.4  118.0  64.3   71.6   177.3
-``edge_valid``        input      143.7  66.7   83.5   186.3  146.7  71.1   73.4   228.7
-``fill_addr``         input      59.5   64.6   61.9   161.0  55.9   61.4   58.6   159.5
-``fill_buffer``       input      153.6  80.0   88.7   166.5  155.8  80.8   88.8   166.4
-``fill_data``         input      47.0   55.0   59.0   119.3  46.2   53.1   57.5   117.8
-``fill_valid``        input      78.8   85.6   78.4   148.6  79.4   84.8   78.1   148.0
-``fill_weight``       input      81.7   79.1   83.2   158.9  82.5   78.5   82.8   158.1
-``result_credit``     input      84.3   93.0   90.7   121.3  84.6   98.1   124.5  96.2
-``rst_n``             input      145.1  83.4   80.4   162.6  147.8  83.3   80.6   166.1
+``cfg_bypass``        input      172.3  92.2   97.9   167.0  175.3  96.3   102.6  170.6
+``cfg_scale``         input      115.2  40.5   49.1   99.0   116.9  42.5   46.6   100.1
+``cfg_shift``         input      146.2  64.9   73.7   121.5  149.0  70.2   75.9   124.9
+``edge_close``        input      165.3  67.7   94.9   182.3  134.6  75.0   80.1   214.1
+``edge_dst``          input      57.2   55.2   66.1   121.3  56.7   54.5   64.4   119.6
+``edge_first``        input      125.5  58.3   76.9   138.7  127.2  60.1   79.5   142.1
+``edge_rbf``          input      51.7   45.4   56.7   118.1  53.6   47.6   58.2   120.3
+``edge_src``          input      64.3   54.6   65.6   128.0  62.2   56.9   63.9   128.4
+``edge_tag``          input      119.4  60.3   72.8   188.6  119.7  60.8   73.0   189.2
+``edge_valid``        input      130.9  61.6   72.0   180.2  173.3  62.0   113.9  194.5
+``fill_addr``         input      49.7   52.3   59.7   136.8  47.4   48.8   56.8   134.5
+``fill_buffer``       input      200.9  87.6   98.6   166.8  200.3  87.5   97.9   166.1
+``fill_data``         input      44.8   48.1   54.4   115.3  44.0   46.9   51.5   113.6
+``fill_valid``        input      103.4  100.4  105.6  195.7  103.9  100.8  105.7  195.4
+``fill_weight``       input      81.7   80.6   93.7   159.4  82.0   81.5   94.2   159.7
+``result_credit``     input      58.8   62.7   53.2   72.8   60.3   50.5   64.0   65.7
+``rst_n``             input      157.3  61.8   73.7   144.5  157.5  61.6   73.7   145.4
 ``scan_en``           input      --     --     --     --     --     --     --     --
-``scan_in``           input      14.3   105.8  322.1  338.6  6.7    71.7   194.5  310.6
-``edge_credit``       output     93.7   28.8   61.2   145.3  119.9  30.1   60.9   162.3
-``edge_read``         output     88.6   23.9   84.2   152.2  97.2   27.9   78.6   182.7
-``edge_read_tag``     output     85.9   40.6   78.8   150.2  88.1   43.7   75.7   149.5
-``result_data``       output     4.0    0.2    17.9   2.4    4.8    1.5    15.1   5.1
-``result_saturated``  output     105.3  49.4   94.1   70.4   103.0  48.8   94.0   68.6
-``result_valid``      output     91.2   71.2   61.1   54.0   66.6   50.3   51.3   104.5
-``scan_out``          output     155.0  224.9  288.7  365.3  147.0  211.2  312.0  377.5
+``scan_in``           input      7.4    30.7   206.7  285.4  34.1   64.1   164.8  254.4
+``edge_credit``       output     96.1   37.3   56.3   139.9  106.7  39.8   61.9   155.1
+``edge_read``         output     111.6  35.7   81.7   133.7  88.9   34.7   83.0   158.2
+``edge_read_tag``     output     77.8   42.4   43.0   119.6  62.1   41.5   59.0   118.4
+``result_data``       output     3.4    0.2    16.0   3.4    3.8    -2.0   11.9   2.9
+``result_saturated``  output     103.3  43.9   77.6   149.2  100.3  41.5   103.2  149.5
+``result_valid``      output     69.0   52.7   64.5   99.3   52.2   40.1   68.3   55.1
+``scan_out``          output     151.8  244.6  276.9  366.5  143.4  239.9  250.4  373.0
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. end of the table made by make port-table

@@ -3,58 +3,95 @@ Clock report
 
 .. page made by make clock-page (flow/flat/flat_report.py) from the flat timing runs, not edited by hand
 
-Arrivals of the rising edge of ``core_clk`` in ps from its port, without derate, timed
-flat by ``make flat-timing`` on the layouts of tile-mend-3 and top-mend-2. Every flop and SRAM clock pin
-is a sink, and clock gates are not. The skew of a position is its latest sink less its
-earliest. The specification allows 595 ps of insertion and 100 ps of skew across
-the domain.
+Arrivals of the rising edge of ``core_clk`` in ps from its port, timed flat by
+``make flat-timing`` on the layouts of rebuild-1. Every flop and SRAM clock pin is a
+sink, and clock gates are not. The specification allows
+595 ps of insertion and 100 ps of skew across the domain with the 5% derate.
+With the derate, insertion is the latest late arrival, and the skew of a pair of sinks is the late
+arrival at one less the early arrival at the other, less the derate's difference on the path that
+they share. The skew of a position is the largest over pairs of its own sinks.
 
-SS, with a skew of 69.4 ps across the domain:
+SS with derate, with a skew of 153.1 ps across the domain:
+
+========  =========  =====
+position  insertion  skew
+========  =========  =====
+N0        654.2      92.2
+N1        678.0      92.2
+N2        640.3      92.2
+N3        648.3      92.2
+S0        654.2      92.2
+S1        677.9      92.2
+S2        640.2      92.2
+S3        648.5      92.2
+top       656.4      115.1
+========  =========  =====
+
+FF with derate, with a skew of 115.3 ps across the domain:
+
+========  =========  ====
+position  insertion  skew
+========  =========  ====
+N0        476.4      60.4
+N1        497.9      60.4
+N2        463.1      60.4
+N3        470.2      60.4
+S0        476.4      60.4
+S1        497.8      60.4
+S2        463.1      60.4
+S3        470.4      60.4
+top       474.4      91.8
+========  =========  ====
+
+Without derate every figure is a late arrival, and the skew of a position is its latest sink
+less its earliest.
+
+SS without derate, with a skew of 106.1 ps across the domain:
 
 ========  =====  =====  =====  =====  =====  ====
 position  kind   sinks  min    mean   max    skew
 ========  =====  =====  =====  =====  =====  ====
-N0        flops  10501  523.9  562.2  583.1
-N0        srams  5      535.7  540.2  547.2  59.2
-N1        flops  10501  530.9  569.3  590.2
-N1        srams  5      542.8  547.3  554.2  59.3
-N2        flops  10501  520.8  559.1  580.0
-N2        srams  5      532.6  537.1  544.1  59.2
-N3        flops  10501  525.5  563.9  584.7
-N3        srams  5      537.4  541.9  548.8  59.2
-S0        flops  10501  523.9  562.2  583.1
-S0        srams  5      535.7  540.2  547.1  59.2
-S1        flops  10501  530.8  569.1  590.0
-S1        srams  5      542.7  547.2  554.1  59.2
-S2        flops  10501  520.8  559.1  580.0
-S2        srams  5      532.6  537.2  544.1  59.2
-S3        flops  10501  525.7  564.1  585.0
-S3        srams  5      537.6  542.1  549.0  59.3
-top       flops  12442  539.5  564.1  581.6  42.1
+N0        flops  10501  553.0  583.9  623.1
+N0        srams  5      556.1  562.0  567.0  70.1
+N1        flops  10501  575.6  606.5  645.7
+N1        srams  5      578.7  584.6  589.6  70.1
+N2        flops  10501  539.6  570.5  609.8
+N2        srams  5      542.8  548.6  553.7  70.2
+N3        flops  10501  547.3  578.2  617.4
+N3        srams  5      550.5  556.3  561.4  70.1
+S0        flops  10501  552.9  583.8  623.0
+S0        srams  5      556.1  561.9  566.9  70.1
+S1        flops  10501  575.5  606.4  645.6
+S1        srams  5      578.7  584.5  589.5  70.1
+S2        flops  10501  539.6  570.5  609.7
+S2        srams  5      542.8  548.6  553.6  70.1
+S3        flops  10501  547.5  578.4  617.6
+S3        srams  5      550.6  556.5  561.5  70.1
+top       flops  12442  561.4  589.2  625.1  63.7
 ========  =====  =====  =====  =====  =====  ====
 
-FF, with a skew of 52.0 ps across the domain:
+FF without derate, with a skew of 80.9 ps across the domain:
 
 ========  =====  =====  =====  =====  =====  ====
 position  kind   sinks  min    mean   max    skew
 ========  =====  =====  =====  =====  =====  ====
-N0        flops  10501  381.0  406.8  423.9
-N0        srams  5      391.0  394.9  399.3  42.9
-N1        flops  10501  386.9  412.7  429.7
-N1        srams  5      396.9  400.8  405.1  42.8
-N2        flops  10501  377.7  403.4  420.5
-N2        srams  5      387.7  391.5  395.9  42.8
-N3        flops  10501  381.8  407.5  424.6
-N3        srams  5      391.8  395.7  400.0  42.8
-S0        flops  10501  381.0  406.8  423.8
-S0        srams  5      391.0  394.9  399.2  42.8
-S1        flops  10501  386.8  412.5  429.6
-S1        srams  5      396.8  400.7  405.0  42.8
-S2        flops  10501  377.7  403.4  420.5
-S2        srams  5      387.7  391.5  395.9  42.8
-S3        flops  10501  382.0  407.8  424.9
-S3        srams  5      392.0  395.9  400.3  42.9
-top       flops  12442  381.3  396.9  413.9  32.6
+N0        flops  10501  407.5  428.2  453.8
+N0        srams  5      410.8  416.5  418.9  46.3
+N1        flops  10501  427.9  448.6  474.1
+N1        srams  5      431.2  436.9  439.2  46.2
+N2        flops  10501  394.8  415.5  441.1
+N2        srams  5      398.1  403.8  406.2  46.3
+N3        flops  10501  401.6  422.2  447.8
+N3        srams  5      404.9  410.6  412.9  46.2
+S0        flops  10501  407.4  428.1  453.7
+S0        srams  5      410.7  416.4  418.8  46.3
+S1        flops  10501  427.8  448.5  474.1
+S1        srams  5      431.1  436.8  439.2  46.3
+S2        flops  10501  394.8  415.4  441.0
+S2        srams  5      398.1  403.7  406.1  46.2
+S3        flops  10501  401.7  422.4  448.0
+S3        srams  5      405.0  410.7  413.1  46.3
+top       flops  12442  393.2  419.4  451.8  58.6
 ========  =====  =====  =====  =====  =====  ====
 
 ``fabric_clk`` at the register interface's flops:
@@ -62,6 +99,6 @@ top       flops  12442  381.3  396.9  413.9  32.6
 ======  =====  =====  =====  =====  ====
 corner  sinks  min    mean   max    skew
 ======  =====  =====  =====  =====  ====
-SS      263    209.7  211.3  214.3  4.6
-FF      263    125.6  127.3  130.1  4.5
+SS      276    203.8  206.2  208.4  4.6
+FF      276    123.5  126.1  128.4  4.9
 ======  =====  =====  =====  =====  ====

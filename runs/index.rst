@@ -472,13 +472,13 @@ not produce.
      - :doc:`rebuild-1`
    * - rebuild-1
      - emu
-     - clean build through the ECO (closing round after one DRT-1231 stop), mend in progress
-     - -22.3 (extracted, after the ECO)
-     - -37.2 (extracted)
-     - +1.5 (extracted)
+     - clean build through ECO (one DRT-1231 stop), mend with a setup buffer, finish, whole run (signoff-top-10)
+     - +1.7 (extracted)
+     - 0 (extracted)
+     - +1.4 (extracted)
      - 0
-     - 0 (ECO)
-     - -
+     - 0
+     - 7,305
      - :doc:`rebuild-1`
 
 Sign-off runs
@@ -510,4 +510,5 @@ run's), and the tree probe after it is :doc:`tile-cts-4`. Where the ECO stage sp
 and the ECO in one repair round and a closing round, as two stages, in
 :doc:`eco-time-2`. The tests for transfers after a fabric release and for
 the status snapshot at each reset are in :doc:`bench-reset-2`, and the whole
-run on rebuild-1's tile in :doc:`signoff-tile-10`.
+runs on rebuild-1's tile and top in :doc:`signoff-tile-10` and
+:doc:`signoff-top-10`, and its flat checks in :doc:`flat-7`.

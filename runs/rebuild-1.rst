@@ -42,10 +42,10 @@ Stage times
      - 5,111 (one start again after DRT-1231)
    * - mend
      - 3,069
-     - see below
+     - 3,967
    * - finish and three views
      - 58 + 97
-     - not reached
+     - 66 (finish)
 
 The tile repeated release-1 exactly at each stage that both ran: the routed
 clock report (153.3 to 223.6 ps at SS, 1,203 clock cells), the extracted
@@ -116,7 +116,15 @@ this database it placed one buffer for ``place11426`` and ``_43039_`` (69 ps
 of wire) and mended two slew pins, 9 nets in all. The tile's mend stage
 found no setup path under zero, so its result stands.
 
-State at the time of this record: the top's mend stage is routing its 9
-nets (131 violations after the first pass, 77 at 90% of the second). The
-top's finish, its whole run and the flat checks of rebuild-1 have not been
-made.
+The mend stage took 3,967 s. Its route of the 9 nets was clean after four
+passes (131, 62 and 0 violations), no hold endpoint was under zero
+afterwards, and on its extracted wires the top reads SS setup +1.7 ps and FF
+hold +1.4 ps with no pin over the slew limit::
+
+    ss setup wns 1.7 ps tns 0.0 ps
+    ss hold wns 19.3 ps tns 0.0 ps
+    ff setup wns 192.6 ps tns 0.0 ps
+    ff hold wns 1.4 ps tns 0.0 ps
+
+The finish stage took 66 s. The flat checks are flat-7 and the top's whole
+run is signoff-top-10.

@@ -20,36 +20,37 @@ reset alone" and "Status snapshot"). The testbench's tests
 `release_transfer`, `snapshot_fabric` and `snapshot_core` fail on the
 earlier RTL and pass on this one (bench-reset-2). The tiles' RTL did not
 change. Both levels were laid out again from a clean `build/` with this RTL
-(run rebuild-1). The tile gives SIGNOFF PASS (signoff-tile-10). The top has been routed
-and through its ECO, which left SS setup at -22.3 ps on two clock-gate
-enables, and its mend stage, which buffers that wire, had not finished when
-this was written, so the top's whole run and the flat checks of rebuild-1
-are still to be made.
-The figures in the table below come from the layouts of the earlier RTL,
-tile-mend-3 and top-mend-2, whose whole runs gave SIGNOFF PASS at
-`emu_tile` (signoff-tile-8) and at `emu` (signoff-top-9), except where a
-row names rebuild-1. The design is **not signed
-off**, and release 1.0 has not been made.
+(run rebuild-1). The tile gives SIGNOFF PASS (signoff-tile-10). The top's whole run
+(signoff-top-10) fails on static IR drop, 2.42% VDD and 2.61% VSS against
+its 2% share, and passes every other check that had finished when this was
+written, slack included (SS setup +1.7 ps, FF hold +1.4 ps on its
+extracted wires). The flat checks miss hold at FF by 2.0 ps and both clock
+limits (flat-7).
+The table below gives rebuild-1's figures beside those of the layouts of
+the earlier RTL, tile-mend-3 and top-mend-2, whose whole runs gave SIGNOFF
+PASS at `emu_tile` (signoff-tile-8) and at `emu` (signoff-top-9). The
+design is **not signed off**, and release 1.0 has not been made.
 
 The clock limits of 595 ps of insertion and 100 ps of skew hold with the 5%
-derate, and the flat clock check judges them so (`make clock-report`). On the
-layouts of flat-6 the latest sink is clocked 590.2 ps after the port without
-derate and 619.7 ps with it, so insertion misses the limit by 24.7 ps at SS.
-Their skew with derate and common-path pessimism removal was not measured,
-since the check that computes it came after those layouts were gone; its
-bound without pessimism removal was 144.0 ps at SS.
+derate, and the flat clock check judges them so (`make clock-report`). On
+the layouts of rebuild-1 the latest sink is clocked 678.0 ps after the port
+with the derate and 645.7 ps without it, and the skew with the derate and
+common-path pessimism removal is 153.1 ps at SS and 115.3 ps at FF, so both
+clock limits are missed (flat-7). Each tile's sinks span 70.1 ps and the
+columns' tile clock pins 36 ps. The earlier layouts of flat-6 gave 619.7 ps
+of insertion with the derate.
 
 Open, with the run that shows each:
 
-- The top of the current RTL (rebuild-1): its mend, finish and whole run,
-  and the flat checks on both levels. After its ECO two clock-gate enables
-  of the edge port were at -22.3 ps and -14.9 ps at SS, behind 135 um of M4
-  that the resizer could not buffer (RSZ-0074).
-- Flat insertion with derate: 619.7 ps at SS against 595 ps (flat-6). The
-  trunk and H-tree take 370.6 to 380.7 ps without derate against a share of
-  355 ps (*Plan*, "Clock distribution"). Listed in `signoff/pending`.
-- Flat skew with derate and pessimism removal: not measured on a layout yet.
-  Listed in `signoff/pending`.
+- Static IR drop at the top: 2.42% VDD and 2.61% VSS against 2%, at a
+  clock leaf buffer of the spine near column 2 (signoff-top-10), against
+  1.29% on top-mend-2. The cause is not yet found. Listed in
+  `signoff/pending`.
+- Flat insertion and skew with derate: 678.0 ps and 153.1 ps at SS against
+  595 ps and 100 ps, 115.3 ps of skew at FF (flat-7). Listed in
+  `signoff/pending`.
+- Flat hold at FF: -2.0 ps from S1's result registers into merge stage 1
+  (flat-7). Listed in `signoff/pending`.
 - `make signoff` from a clean checkout has not run to its end (release-1).
   Every detailed route after the route stage still takes about an hour or
   more however few nets it changes, a route stopped at a pin without an
@@ -85,24 +86,24 @@ clock step then corrects.
 
 | target | specification | first full pass | final layouts of the earlier RTL | rebuild-1 (current RTL) | run |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +36.2 ps, top +1.4 ps, flat +1.4 ps | tile +15.7 ps, top -22.3 ps after its ECO, mend not finished, flat not measured | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
-| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | tile +4.2 ps, top +1.5 ps after its ECO, flat not measured | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
-| insertion, flat, with 5% derate | at most 595 ps | 602.0 to 727.5 ps at SS without derate (missed) | 619.7 ps at SS (missed), 451.2 ps at FF; without derate 590.2 ps and 429.7 ps | not measured | flat-6, rebuild-1 |
-| skew, flat, with 5% derate and pessimism removal | at most 100 ps | 125.6 ps at SS without derate (missed) | not measured; without derate 69.4 ps at SS, 52.0 ps at FF; bound without pessimism removal 144.0 ps and 104.8 ps | not measured | flat-6, rebuild-1 |
-| slew | at most 320 ps | tile 183 pins, top 25 pins over | none over, worst tile 313.6 ps, top 319.5 ps | none over, worst tile 318.2 ps, top 2 pins over after its ECO, mend not finished | signoff-tile-8, signoff-top-9, rebuild-1 |
+| core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +36.2 ps, top +1.4 ps, flat +1.4 ps | tile +15.7 ps, top +1.7 ps, flat +1.7 ps | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
+| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | tile +4.2 ps, top +1.4 ps, flat -2.0 ps (missed) | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
+| insertion, flat, with 5% derate | at most 595 ps | 602.0 to 727.5 ps at SS without derate (missed) | 619.7 ps at SS (missed), 451.2 ps at FF; without derate 590.2 ps and 429.7 ps | 678.0 ps at SS (missed), 497.9 ps at FF; without derate 645.7 ps and 474.1 ps | flat-6, flat-7 |
+| skew, flat, with 5% derate and pessimism removal | at most 100 ps | 125.6 ps at SS without derate (missed) | not measured; without derate 69.4 ps at SS, 52.0 ps at FF; bound without pessimism removal 144.0 ps and 104.8 ps | 153.1 ps at SS, 115.3 ps at FF (missed); without derate 106.1 ps and 80.9 ps | flat-6, flat-7 |
+| slew | at most 320 ps | tile 183 pins, top 25 pins over | none over, worst tile 313.6 ps, top 319.5 ps | none over, worst tile 318.2 ps, top none over after its mend | signoff-tile-8, signoff-top-9, rebuild-1 |
 | throughput | at least 666 edges per 1000 cycles | 666 | 666 | 666 | signoff-tile-8, rebuild-1 |
 | tile cells | planned 54,000 (estimate 27,000) | 44,027 | 42,208 | 42,350 | signoff-tile-8, rebuild-1 |
 | top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | same RTL | 32,231 in the synthesis report | synthesis-1, rebuild-1 |
-| starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | not measured | tile-cts-3, `make metrics` (flat-6), rebuild-1 |
+| starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | 61.5% of the tile after routing | tile-cts-3, `make metrics` (flat-6, flat-7) |
 | die outline | frozen at RTL freeze | 621.648 x 310.770 um, tile 142.938 x 133.920 um (19,142 um²) | same, goals 193,200 um² and 19,150 um² met | same | signoff-tile-8, signoff-top-9, rebuild-1 |
-| channels between tiles | at most 12 um | 9.990 um | 9.990 um | not measured | `make metrics` (flat-6), rebuild-1 |
-| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | not measured | `make metrics` (flat-6), rebuild-1 |
-| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | not measured | `make metrics` (flat-6), rebuild-1 |
+| channels between tiles | at most 12 um | 9.990 um | 9.990 um | 9.990 um | `make metrics` (flat-6, flat-7) |
+| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | tile 2.5%, top 3.2%, whole engine 2.6% | `make metrics` (flat-6, flat-7) |
+| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | tile 3.4%, top 6.6%, whole engine 3.7% | `make metrics` (flat-6, flat-7) |
 | testbench coverage | 90% of lines and branches | 99.2% lines, 99.2% branches (tile) | 99.2%, 99.2% (tile) | 99.5%, 99.7% (tile), 99.4%, 99.3% (top) | signoff-tile-8, signoff-tile-10, bench-reset-2 |
 | mutants | 85% of 30, 70% of 20 in control | tile draw 29 of 30 and 18 of 20 | tile draw 96.7% and 100% with the testbench's own tile (96.7% and 95% before), top draw 100% and 90%, its survivor 104 proved to change no output | tile draw 96.7% and 100%, top draw 100% and 90%, survivors 104 and 110 (bench-reset-2) | mutants-4, mutant-proof-1, signoff-tile-8, signoff-top-9, rebuild-1 |
-| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | 2 of 2, top not run | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-6), rebuild-1 |
-| routing | no violation | tile 0, top 0 | tile 0, top 0 | tile 0, top 0 after its ECO | tile-mend-3, top-mend-2, rebuild-1 |
-| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | tile 0.75%, top not measured | signoff-tile-8, signoff-top-9, rebuild-1 |
+| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | 2 of 2, 19 of 19 | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-6), rebuild-1 |
+| routing | no violation | tile 0, top 0 | tile 0, top 0 | tile 0, top 0 | tile-mend-3, top-mend-2, rebuild-1 |
+| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | tile 0.75%, top 2.42% VDD, 2.61% VSS (missed) | signoff-tile-8, signoff-top-9, signoff-tile-10, signoff-top-10 |
 
 Timing figures of paths through the SRAMs rest on their typical-only views
 and are estimates: setup and hold at both levels and flat, and the SRAM clock
