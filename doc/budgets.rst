@@ -183,9 +183,11 @@ port                  direction  N0     N1     N2     N3     S0     S1     S2   
 
 .. end of the table made by make port-table
 
-On tile-mend-3 and top-mend-2 the tile SDC holds in all eight positions at both
-corners (run flat-6). The closest group is ``result_data`` of N1 with +0.2 ps
-of hold at FF, where the top's merge flops are clocked with the tile flops. On
+On rebuild-1 (run flat-7) the tile SDC holds in all eight positions at both
+corners but one group, ``result_data`` of S1, which misses its hold at FF by
+up to 2.0 ps into the south buffer of merge stage 1, where the top's merge
+flops are clocked with the tile flops. On tile-mend-3 and top-mend-2 (run
+flat-6) every group held, the closest with +0.2 ps. On
 the first pass (tile-eco-2 and top-eco-1) ``result_data`` of N0, N1 and N3
 missed its hold at FF by up to 1.7 ps, because the tile's view gives the top a
 clock to output about 10 ps longer than the flat early path (*Own checks*,

@@ -147,18 +147,18 @@ Clocks
    * - ``core_clk``
      - 937.5 ps
      - 10 ns
-     - 539.5 to 581.6 ps (12,442 pins)
-     - 381.3 to 413.9 ps
+     - 561.4 to 625.1 ps (12,442 pins)
+     - 393.2 to 451.8 ps
    * - ``fabric_clk``
      - 2.5 ns
      - 10 ns
-     - 209.7 to 214.3 ps (263 pins)
-     - 125.6 to 130.1 ps
+     - 203.8 to 208.4 ps (276 pins)
+     - 123.5 to 128.4 ps
 
 The arrivals are taken from the port without derate on the extracted layouts
-of tile-mend-3 and top-mend-2 (flat-6). The tile pins see ``core_clk`` about
-371 to 381 ps after the port at SS, and the top's flops are delayed to the
-middle of the tiles' own insertion. The two clocks are asynchronous to each
+of rebuild-1 (flat-7). The tile pins see ``core_clk`` about 386 to 422 ps
+after the port at SS, the latest in the second column, and the top's flops
+are delayed to the middle of the tiles' own insertion. The two clocks are asynchronous to each
 other.
 
 The port budgets (*Port and tile budgets*, section "Top-level ports") count
@@ -169,12 +169,11 @@ pin with an insertion delay. The Liberty arcs already contain that delay.
 ``fabric_clk`` is handled the same way with its shorter insertion.
 
 The specification's insertion and skew limits (595 ps and 100 ps) hold with
-the 5% derate, the skew with common-path pessimism removal. On tile-mend-3 and
-top-mend-2 (``make clock-report``, run flat-6), layouts of the earlier RTL,
-the latest flop or SRAM clock pin is reached 619.7 ps after the port at SS
-with the derate, over the limit, and 590.2 ps without it. Their skew with the
-derate and pessimism removal was not measured. *Clock report* gives the
-figures of each position without derate.
+the 5% derate, the skew with common-path pessimism removal. On rebuild-1
+(``make clock-report``, run flat-7) the latest flop or SRAM clock pin is
+reached 678.0 ps after the port at SS with the derate and 645.7 ps without
+it, and the skew is 153.1 ps at SS and 115.3 ps at FF, so both limits are
+missed. *Clock report* gives the figures of each position.
 
 Resets
 ------
@@ -296,13 +295,14 @@ one chain length earlier. The longest chain loads in 62.2 us.
 Open items
 ----------
 
-Both levels pass their whole ``signoff`` runs on tile-mend-3 and top-mend-2
-(signoff-tile-8, signoff-top-9), and every flat check passes (flat-6). The
-design is not signed off, because ``make signoff`` has not run from a clean
-checkout. ``make handoff`` writes the views from tile-mend-3 and
-top-mend-2. ``signoff/pending`` holds only the row against the command's early
-run. The table gives the misses of the first pass beside the state of these
-layouts.
+The layouts of the current RTL are those of rebuild-1. The tile passes its
+whole ``signoff`` run (signoff-tile-10). The top's run (signoff-top-10)
+fails on static drop, and the flat checks miss hold at FF by 2.0 ps and both
+clock limits (flat-7). The design is not signed off. ``signoff/pending``
+lists these misses beside the row against the command's early run. The
+table gives the misses of the first pass and the state of the final layouts
+of the earlier RTL (tile-mend-3 and top-mend-2), whose whole runs passed.
+Where rebuild-1 differs, the text above gives its figures.
 
 .. list-table::
    :header-rows: 1
