@@ -22,9 +22,8 @@ earlier RTL and pass on this one (bench-reset-2). The tiles' RTL did not
 change. Both levels were laid out again from a clean `build/` with this RTL
 (run rebuild-1). The tile gives SIGNOFF PASS (signoff-tile-10). The top's whole run
 (signoff-top-10) fails on static IR drop, 2.42% VDD and 2.61% VSS against
-its 2% share, and passes every other check that had finished when this was
-written, slack included (SS setup +1.7 ps, FF hold +1.4 ps on its
-extracted wires). The flat checks miss hold at FF by 2.0 ps and both clock
+its 2% share, and passes every other check, slack included (SS setup
++1.7 ps, FF hold +1.5 ps). The flat checks miss hold at FF by 2.0 ps and both clock
 limits (flat-7).
 The table below gives rebuild-1's figures beside those of the layouts of
 the earlier RTL, tile-mend-3 and top-mend-2, whose whole runs gave SIGNOFF
@@ -87,13 +86,13 @@ clock step then corrects.
 | target | specification | first full pass | final layouts of the earlier RTL | rebuild-1 (current RTL) | run |
 |---|---|---|---|---|---|
 | core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +36.2 ps, top +1.4 ps, flat +1.4 ps | tile +15.7 ps, top +1.7 ps, flat +1.7 ps | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
-| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | tile +4.2 ps, top +1.4 ps, flat -2.0 ps (missed) | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
+| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | tile +4.2 ps, top +1.5 ps, flat -2.0 ps (missed) | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
 | insertion, flat, with 5% derate | at most 595 ps | 602.0 to 727.5 ps at SS without derate (missed) | 619.7 ps at SS (missed), 451.2 ps at FF; without derate 590.2 ps and 429.7 ps | 678.0 ps at SS (missed), 497.9 ps at FF; without derate 645.7 ps and 474.1 ps | flat-6, flat-7 |
 | skew, flat, with 5% derate and pessimism removal | at most 100 ps | 125.6 ps at SS without derate (missed) | not measured; without derate 69.4 ps at SS, 52.0 ps at FF; bound without pessimism removal 144.0 ps and 104.8 ps | 153.1 ps at SS, 115.3 ps at FF (missed); without derate 106.1 ps and 80.9 ps | flat-6, flat-7 |
 | slew | at most 320 ps | tile 183 pins, top 25 pins over | none over, worst tile 313.6 ps, top 319.5 ps | none over, worst tile 318.2 ps, top none over after its mend | signoff-tile-8, signoff-top-9, rebuild-1 |
 | throughput | at least 666 edges per 1000 cycles | 666 | 666 | 666 | signoff-tile-8, rebuild-1 |
 | tile cells | planned 54,000 (estimate 27,000) | 44,027 | 42,208 | 42,350 | signoff-tile-8, rebuild-1 |
-| top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | same RTL | 32,231 in the synthesis report | synthesis-1, rebuild-1 |
+| top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | same RTL | 32,223 | synthesis-1, signoff-top-10 |
 | starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | 61.5% of the tile after routing | tile-cts-3, `make metrics` (flat-6, flat-7) |
 | die outline | frozen at RTL freeze | 621.648 x 310.770 um, tile 142.938 x 133.920 um (19,142 um²) | same, goals 193,200 um² and 19,150 um² met | same | signoff-tile-8, signoff-top-9, rebuild-1 |
 | channels between tiles | at most 12 um | 9.990 um | 9.990 um | 9.990 um | `make metrics` (flat-6, flat-7) |
