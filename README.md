@@ -81,7 +81,9 @@ ECO and mend were timed on earlier tile views, and its finish stage merged
 the GDS of tile-mend-3. The tile's abstract is the same in all of them, and
 the flat checks and the top's whole run were made on tile-mend-3. The top's
 tree was built against the tile's tree-stage clock report, which its ECO's
-clock step then corrects.
+clock step then corrects. rebuild-1 was built from a clean `build/` with the
+RTL of commit 369a9a2 and the flow of commit 266572e, the top's ECO closing
+stage with commit 7df92c8 and its mend stage with commit 3ccf2a1.
 
 | target | specification | first full pass | final layouts of the earlier RTL | rebuild-1 (current RTL) | run |
 |---|---|---|---|---|---|
