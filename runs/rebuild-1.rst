@@ -73,6 +73,9 @@ Both global routes ended with no overflow.
    * - after the closing round
      - -22.3 ps, -37.2 ps
      - +1.5 ps, 0
+   * - after the mend
+     - +1.7 ps, 0
+     - +1.4 ps, 0
 
 The top's closing stage stopped in its setup repair::
 
@@ -127,4 +130,6 @@ hold +1.4 ps with no pin over the slew limit::
     ff hold wns 1.4 ps tns 0.0 ps
 
 The finish stage took 66 s. The flat checks are flat-7 and the top's whole
-run is signoff-top-10.
+run is signoff-top-10. The pictures of both levels in ``doc/images``
+(``emu_routed.png``, ``emu_tile_routed.png``) are of this run's finished
+layouts.
