@@ -36,7 +36,7 @@ endef
 
 .PHONY: all synth floorplan pdn place abstract
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-mend tile-final tile-abstract tile-early tile-routed
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-mend top-final top-abstract
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-mend top-last-eco top-final top-abstract
 .PHONY: ci ci-tile model-test bench-tile bench-top coverage-top check-reset-x test-check-reset-x check-floorplan check-floorplan-top test-check-floorplan test-flow-checks early-tile early-top prove-mutant test-prove-mutant
 .PHONY: clean-tile clean-top signoff signoff-layouts signoff-tile signoff-top
 
@@ -196,6 +196,7 @@ top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/6_route.odb
 top-eco: $(TOP)/6_eco.odb
 top-mend: $(TOP)/6_mend.odb
+top-last-eco: $(TOP)/6_last_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-abstract: $(TOP)/emu.lef $(TOP)/emu_ss.lib $(TOP)/emu_tt.lib $(TOP)/emu_ff.lib
 
@@ -250,10 +251,14 @@ $(TOP)/6_eco.odb: flow/6_eco.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco_
 $(TOP)/6_mend.odb: flow/6_mend.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_eco.odb $(TOP_VIEWS)
 	$(call logged_mend,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_mend.log,$(TOP)/objects/6_mend_mirror.txt,$(TOP)/6_eco.odb)
 
+# clock cells off rails without a stack, and hold margin at the tile outputs
+$(TOP)/6_last_eco.odb: flow/emu/6_last_eco.tcl flow/eco.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_mend.odb $(TOP_VIEWS)
+	$(call logged_mend,$(TOP_ENV) $(OPENROAD) $<,$(TOP)/logs/6_last_eco.log,$(TOP)/objects/6_last_eco_mirror.txt,$(TOP)/6_mend.odb)
+
 $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef &: flow/7_finish.tcl flow/scan_stitch.tcl flow/emu/clock_report.tcl \
-  $(TOP_LEVEL_SCRIPTS) $(TOP)/6_mend.odb $(TILE)/6_final.gds
+  $(TOP_LEVEL_SCRIPTS) $(TOP)/6_last_eco.odb $(TILE)/6_final.gds
 	@mkdir -p $(dir $(TOP_PICTURE))
-	$(call logged,$(TOP_ENV) FINISH_SOURCE=6_mend.odb PICTURE=$(TOP_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/7_finish.log)
+	$(call logged,$(TOP_ENV) FINISH_SOURCE=6_last_eco.odb PICTURE=$(TOP_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) $<,$(TOP)/logs/7_finish.log)
 	convert $(TOP_PICTURE) -colors 32 PNG8:$(TOP_PICTURE)
 
 $(TOP)/emu_ss.lib $(TOP)/emu.lef &: flow/8_abstract.tcl $(TOP_LEVEL_SCRIPTS) $(TOP)/6_final.odb
