@@ -112,7 +112,7 @@ runs, and they are not edited by hand.
 
 .. table made by make port-table (flow/flat/flat_report.py) from the flat timing runs, not edited by hand
 
-Timed flat by ``make flat-timing`` on the layouts of rebuild-1, in ``func``.
+Timed flat by ``make flat-timing`` on the layouts of rebuild-1 with top-last-eco-1, in ``func``.
 Slack is in ps, and -- marks a port group through which no path is timed.
 
 Setup at SS:
@@ -120,31 +120,31 @@ Setup at SS:
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 port                  direction  N0     N1     N2     N3     S0     S1     S2     S3
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
-``cfg_bypass``        input      420.2  534.4  518.5  399.8  416.7  530.0  513.4  395.2
-``cfg_scale``         input      349.9  508.2  521.5  380.5  347.2  506.3  519.9  378.3
-``cfg_shift``         input      466.6  573.7  540.3  485.6  460.5  571.2  535.7  480.1
-``edge_close``        input      454.3  579.4  535.8  414.8  471.5  566.7  563.8  353.6
-``edge_dst``          input      550.2  554.3  546.3  394.8  551.9  557.6  547.9  397.5
-``edge_first``        input      487.2  604.3  572.9  466.5  485.3  602.4  570.1  462.1
-``edge_rbf``          input      442.4  454.7  435.8  374.3  443.4  455.4  437.3  367.4
-``edge_src``          input      560.1  567.5  551.7  388.2  559.3  567.9  550.8  386.1
-``edge_tag``          input      495.4  596.3  580.6  418.2  495.1  595.8  580.4  417.1
-``edge_valid``        input      474.9  590.0  580.8  379.0  426.2  593.3  488.7  376.6
-``fill_addr``         input      474.6  494.8  465.7  327.1  481.0  497.1  470.2  328.9
-``fill_buffer``       input      372.6  553.2  537.4  416.4  373.4  553.5  538.2  417.2
-``fill_data``         input      406.9  459.1  452.4  280.5  407.5  463.1  456.3  282.1
-``fill_valid``        input      532.1  541.6  537.0  382.6  531.6  541.3  536.9  383.0
-``fill_weight``       input      564.6  561.3  546.7  431.0  564.3  560.3  546.2  430.5
-``result_credit``     input      628.7  605.0  654.9  587.4  624.3  633.3  614.5  599.6
-``rst_n``             input      482.9  599.3  574.2  483.3  482.7  599.5  574.2  481.7
+``cfg_bypass``        input      420.1  534.3  520.0  399.8  416.6  529.9  515.2  395.2
+``cfg_scale``         input      349.8  508.1  521.5  380.9  347.1  506.2  520.0  378.7
+``cfg_shift``         input      466.5  573.6  540.3  485.6  460.4  571.1  535.7  480.1
+``edge_close``        input      454.2  579.3  535.8  413.4  471.5  566.6  563.8  353.2
+``edge_dst``          input      550.2  554.2  546.3  394.8  551.9  557.5  547.9  397.1
+``edge_first``        input      487.2  604.2  572.9  466.5  485.3  602.3  570.1  462.1
+``edge_rbf``          input      442.4  454.6  435.8  374.3  443.4  455.4  437.4  367.4
+``edge_src``          input      560.1  567.5  551.7  388.2  559.3  567.8  550.9  386.1
+``edge_tag``          input      495.4  596.2  580.6  418.2  495.1  595.7  580.5  417.1
+``edge_valid``        input      474.9  589.9  580.8  380.3  426.1  593.2  488.6  380.7
+``fill_addr``         input      474.6  494.7  465.7  327.1  481.0  497.0  470.2  328.9
+``fill_buffer``       input      372.4  553.2  537.4  416.4  373.3  553.4  538.2  417.2
+``fill_data``         input      406.9  457.2  452.4  280.0  407.5  461.2  456.3  281.5
+``fill_valid``        input      532.1  541.5  537.0  382.6  531.6  541.2  536.9  383.0
+``fill_weight``       input      564.6  561.2  546.8  431.0  564.3  560.2  546.2  430.5
+``result_credit``     input      628.7  604.9  654.9  587.4  624.3  633.1  614.9  599.6
+``rst_n``             input      482.8  599.1  574.0  483.3  482.6  599.3  574.0  481.7
 ``scan_en``           input      --     --     --     --     --     --     --     --
 ``scan_in``           input      --     --     --     --     --     --     --     --
-``edge_credit``       output     598.7  720.4  647.5  456.9  583.7  715.6  620.5  429.4
-``edge_read``         output     589.0  724.5  593.7  482.1  613.6  724.1  590.8  462.7
-``edge_read_tag``     output     587.2  672.0  603.4  482.8  606.3  670.7  579.8  474.6
-``result_data``       output     691.9  691.4  678.8  692.7  677.6  677.9  685.5  677.2
-``result_saturated``  output     598.2  726.1  614.4  472.2  590.2  721.0  564.5  453.1
-``result_valid``      output     397.9  427.2  432.3  354.0  428.8  470.0  378.0  387.0
+``edge_credit``       output     598.8  720.5  647.6  456.9  583.7  715.7  620.1  429.4
+``edge_read``         output     589.1  724.6  593.8  481.9  613.7  724.2  591.9  462.2
+``edge_read_tag``     output     587.3  672.1  603.5  482.9  606.4  670.8  579.8  474.7
+``result_data``       output     691.9  691.4  678.8  692.7  677.6  677.9  686.2  677.2
+``result_saturated``  output     598.3  726.2  614.6  472.2  590.3  721.1  564.7  453.7
+``result_valid``      output     397.9  426.3  432.3  354.1  428.8  469.8  377.9  386.7
 ``scan_out``          output     --     --     --     --     --     --     --     --
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 
@@ -153,40 +153,44 @@ Hold at FF:
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 port                  direction  N0     N1     N2     N3     S0     S1     S2     S3
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
-``cfg_bypass``        input      172.3  92.2   97.9   167.0  175.3  96.3   102.6  170.6
-``cfg_scale``         input      115.2  40.5   49.1   99.0   116.9  42.5   46.6   100.1
-``cfg_shift``         input      146.2  64.9   73.7   121.5  149.0  70.2   75.9   124.9
-``edge_close``        input      165.3  67.7   94.9   182.3  134.6  75.0   80.1   214.1
-``edge_dst``          input      57.2   55.2   66.1   121.3  56.7   54.5   64.4   119.6
-``edge_first``        input      125.5  58.3   76.9   138.7  127.2  60.1   79.5   142.1
+``cfg_bypass``        input      172.4  92.2   97.3   167.0  175.4  96.3   101.8  170.6
+``cfg_scale``         input      115.2  40.5   49.1   99.0   117.0  42.5   46.6   100.1
+``cfg_shift``         input      146.3  64.9   73.7   121.2  149.0  70.2   75.9   124.6
+``edge_close``        input      165.4  67.8   94.9   183.3  134.6  75.0   80.1   214.3
+``edge_dst``          input      57.2   55.2   66.1   121.3  56.7   54.6   64.4   119.6
+``edge_first``        input      125.5  58.3   76.9   138.7  127.2  60.1   79.4   142.1
 ``edge_rbf``          input      51.7   45.4   56.7   118.1  53.6   47.6   58.2   120.3
 ``edge_src``          input      64.3   54.6   65.6   128.0  62.2   56.9   63.9   128.4
 ``edge_tag``          input      119.4  60.3   72.8   188.6  119.7  60.8   73.0   189.2
-``edge_valid``        input      130.9  61.6   72.0   180.2  173.3  62.0   113.9  194.5
-``fill_addr``         input      49.7   52.3   59.7   136.8  47.4   48.8   56.8   134.5
-``fill_buffer``       input      200.9  87.6   98.6   166.8  200.3  87.5   97.9   166.1
-``fill_data``         input      44.8   48.1   54.4   115.3  44.0   46.9   51.5   113.6
-``fill_valid``        input      103.4  100.4  105.6  195.7  103.9  100.8  105.7  195.4
-``fill_weight``       input      81.7   80.6   93.7   159.4  82.0   81.5   94.2   159.7
-``result_credit``     input      58.8   62.7   53.2   72.8   60.3   50.5   64.0   65.7
-``rst_n``             input      157.3  61.8   73.7   144.5  157.5  61.6   73.7   145.4
+``edge_valid``        input      130.9  61.7   72.0   179.4  173.3  62.0   113.9  191.3
+``fill_addr``         input      49.7   52.3   59.7   136.7  47.4   48.8   56.8   134.4
+``fill_buffer``       input      201.0  87.7   98.6   166.8  200.4  87.5   97.8   166.1
+``fill_data``         input      44.8   48.2   54.3   115.3  44.0   46.9   51.5   113.6
+``fill_valid``        input      103.4  100.5  105.6  195.7  103.9  100.8  105.7  195.4
+``fill_weight``       input      81.7   80.6   93.7   159.4  82.0   81.6   94.2   159.7
+``result_credit``     input      58.8   62.7   53.3   72.8   60.3   50.6   63.8   65.7
+``rst_n``             input      157.4  61.9   73.8   144.4  157.6  61.7   73.8   145.4
 ``scan_en``           input      --     --     --     --     --     --     --     --
-``scan_in``           input      7.4    30.7   206.7  285.4  34.1   64.1   164.8  254.4
-``edge_credit``       output     96.1   37.3   56.3   139.9  106.7  39.8   61.9   155.1
-``edge_read``         output     111.6  35.7   81.7   133.7  88.9   34.7   83.0   158.2
-``edge_read_tag``     output     77.8   42.4   43.0   119.6  62.1   41.5   59.0   118.4
-``result_data``       output     3.4    0.2    16.0   3.4    3.8    -2.0   11.9   2.9
-``result_saturated``  output     103.3  43.9   77.6   149.2  100.3  41.5   103.2  149.5
-``result_valid``      output     69.0   52.7   64.5   99.3   52.2   40.1   68.3   55.1
-``scan_out``          output     151.8  244.6  276.9  366.5  143.4  239.9  250.4  373.0
+``scan_in``           input      7.1    30.4   206.5  285.1  33.8   63.8   164.5  254.8
+``edge_credit``       output     96.1   37.3   56.3   139.9  106.7  39.8   62.2   154.9
+``edge_read``         output     111.6  35.7   81.6   133.9  88.8   34.7   81.5   158.5
+``edge_read_tag``     output     77.8   42.3   43.0   119.5  62.0   41.5   59.0   118.3
+``result_data``       output     3.7    2.6    16.0   3.6    3.8    3.1    8.0    0.2
+``result_saturated``  output     103.3  43.9   77.6   149.2  100.3  41.5   103.1  149.0
+``result_valid``      output     69.0   52.8   64.5   99.3   52.2   40.1   68.3   55.2
+``scan_out``          output     152.0  244.9  277.2  366.9  143.7  240.2  250.7  373.2
 ====================  =========  =====  =====  =====  =====  =====  =====  =====  =====
 
 .. end of the table made by make port-table
 
-On rebuild-1 (run flat-7) the tile SDC holds in all eight positions at both
-corners but one group, ``result_data`` of S1, which misses its hold at FF by
-up to 2.0 ps into the south buffer of merge stage 1, where the top's merge
-flops are clocked with the tile flops. On tile-mend-3 and top-mend-2 (run
+On rebuild-1 with the top's last ECO round (run flat-8) the tile SDC holds in
+all eight positions at both corners, the closest group ``result_data`` of S3
+with +0.2 ps at FF. Flat timing reads these paths up to 6.3 ps worse than the
+top does on the tile's views, so the top's last ECO round puts delay cells on
+the hold paths from tile outputs that have less than 10 ps on its own timing.
+34 endpoints in merge stages 1 and 3 stayed under that margin. Before that round (run
+flat-7) ``result_data`` of S1 missed its hold at FF by 2.0 ps into the south
+buffer of merge stage 1. On tile-mend-3 and top-mend-2 (run
 flat-6) every group held, the closest with +0.2 ps. On
 the first pass (tile-eco-2 and top-eco-1) ``result_data`` of N0, N1 and N3
 missed its hold at FF by up to 1.7 ps, because the tile's view gives the top a
@@ -262,12 +266,14 @@ the specification's limits at each level and over the whole engine.
 ============  ==========  =============  ============  ==========
 level         drop share  drop measured  hold buffers  SLVT cells
 ============  ==========  =============  ============  ==========
-``emu_tile``  1%          0.76%          2.4%          3.5%
-``emu``       2%          1.29%          3.1%          6.8%
-engine        3%          2.05%          2.5%          3.8%
+``emu_tile``  1%          0.75%          2.5%          3.4%
+``emu``       2%          1.43%          3.2%          6.6%
+engine        3%          2.18%          2.6%          3.7%
 ============  ==========  =============  ============  ==========
 
-The tile's drop is that of signoff-tile-8 and the top's that of
-signoff-top-9, with the tiles' power counted, and the engine's is their sum. Hold buffers are given as a
+The tile's drop is that of signoff-tile-10 and the top's that of
+signoff-top-11, each the worse of its two rails, with the tiles' power
+counted, and the engine's is their sum. Hold buffers are given as a
 share of the standard-cell area and SLVT cells as a share of the cell count
-(``make metrics`` on tile-mend-3 and top-mend-2, run flat-6). The limits are 10% and 28%.
+(``make metrics`` on rebuild-1's tile and the top of top-last-eco-1, run
+flat-8). The limits are 10% and 28%.

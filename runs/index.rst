@@ -480,6 +480,16 @@ not produce.
      - 0
      - 7,305
      - :doc:`rebuild-1`
+   * - top-last-eco-1
+     - emu
+     - last ECO round on rebuild-1's mended top: 21 clock cells off rails without a stack, 169 delay cells, one slew round, finish, whole run (signoff-top-11)
+     - +0.7 (extracted)
+     - 0 (extracted)
+     - +2.0 (extracted)
+     - 0
+     - 0
+     - 7,315
+     - :doc:`top-last-eco-1`
 
 Sign-off runs
 -------------
@@ -511,4 +521,6 @@ and the ECO in one repair round and a closing round, as two stages, in
 :doc:`eco-time-2`. The tests for transfers after a fabric release and for
 the status snapshot at each reset are in :doc:`bench-reset-2`, and the whole
 runs on rebuild-1's tile and top in :doc:`signoff-tile-10` and
-:doc:`signoff-top-10`, and its flat checks in :doc:`flat-7`.
+:doc:`signoff-top-10`, and its flat checks in :doc:`flat-7`. The top's last
+ECO round is in :doc:`top-last-eco-1`, with the whole run on its top in
+:doc:`signoff-top-11` and the flat checks in :doc:`flat-8`.
