@@ -147,8 +147,8 @@ Clocks
    * - ``core_clk``
      - 937.5 ps
      - 10 ns
-     - 561.4 to 625.1 ps (12,442 pins)
-     - 393.2 to 451.8 ps
+     - 561.4 to 625.2 ps (12,442 pins)
+     - 393.2 to 451.9 ps
    * - ``fabric_clk``
      - 2.5 ns
      - 10 ns
@@ -156,7 +156,7 @@ Clocks
      - 123.5 to 128.4 ps
 
 The arrivals are taken from the port without derate on the extracted layouts
-of rebuild-1 (flat-7). The tile pins see ``core_clk`` about 386 to 422 ps
+of rebuild-1 with top-last-eco-1 (flat-8). The tile pins see ``core_clk`` about 386 to 422 ps
 after the port at SS, the latest in the second column, and the top's flops
 are delayed to the middle of the tiles' own insertion. The two clocks are asynchronous to each
 other.
@@ -169,8 +169,8 @@ pin with an insertion delay. The Liberty arcs already contain that delay.
 ``fabric_clk`` is handled the same way with its shorter insertion.
 
 The specification's insertion and skew limits (595 ps and 100 ps) hold with
-the 5% derate, the skew with common-path pessimism removal. On rebuild-1
-(``make clock-report``, run flat-7) the latest flop or SRAM clock pin is
+the 5% derate, the skew with common-path pessimism removal. On the current
+layouts (``make clock-report``, run flat-8) the latest flop or SRAM clock pin is
 reached 678.0 ps after the port at SS with the derate and 645.7 ps without
 it, and the skew is 153.1 ps at SS and 115.3 ps at FF, so both limits are
 missed. *Clock report* gives the figures of each position.
@@ -295,14 +295,25 @@ one chain length earlier. The longest chain loads in 62.2 us.
 Open items
 ----------
 
-The layouts of the current RTL are those of rebuild-1. The tile passes its
-whole ``signoff`` run (signoff-tile-10). The top's run (signoff-top-10)
-fails on static drop, and the flat checks miss hold at FF by 2.0 ps and both
-clock limits (flat-7). The design is not signed off. ``signoff/pending``
-lists these misses beside the row against the command's early run. The
-table gives the misses of the first pass and the state of the final layouts
-of the earlier RTL (tile-mend-3 and top-mend-2), whose whole runs passed.
-Where rebuild-1 differs, the text above gives its figures.
+The layouts of the current RTL are rebuild-1's tile and its top after the
+top's last ECO round (top-last-eco-1). The tile passes its whole ``signoff``
+run (signoff-tile-10). The top's whole run on that layout (signoff-top-11) passes the static drop
+(1.43% VDD, 1.33% VSS) and every other check but routing, which finds two M6
+spacing markers beside the clock trunk at a net that the round gave a delay
+cell (SS setup +0.7 ps, FF hold +1.3 ps). The flat timing checks pass, with
+hold at FF +0.2 ps at S3's result registers, and both clock limits are
+missed (flat-8). The design is not signed off. ``signoff/pending`` lists the
+routing markers and the clock misses beside the row against the command's
+early run. The table
+gives the misses of the first pass and the state of the final layouts of the
+earlier RTL (tile-mend-3 and top-mend-2), whose whole runs passed. Where the
+current layouts differ, the text above gives their figures.
+
+The top's grid leaves the lowest spine rails over each south tile's pin
+span without a stack from M2 to M5 for up to 108 um. The last ECO round
+keeps clock cells off them, because the leaf buffer of an ungated clock
+there dropped 2.42% of VDD on rebuild-1 (signoff-top-10). Cells that the
+chip adds in the spine by ECO should stay off those rails as well.
 
 .. list-table::
    :header-rows: 1

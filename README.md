@@ -20,36 +20,48 @@ reset alone" and "Status snapshot"). The testbench's tests
 `release_transfer`, `snapshot_fabric` and `snapshot_core` fail on the
 earlier RTL and pass on this one (bench-reset-2). The tiles' RTL did not
 change. Both levels were laid out again from a clean `build/` with this RTL
-(run rebuild-1). The tile gives SIGNOFF PASS (signoff-tile-10). The top's whole run
-(signoff-top-10) fails on static IR drop, 2.42% VDD and 2.61% VSS against
-its 2% share, and passes every other check, slack included (SS setup
-+1.7 ps, FF hold +1.5 ps). The flat checks miss hold at FF by 2.0 ps and both clock
-limits (flat-7).
-The table below gives rebuild-1's figures beside those of the layouts of
-the earlier RTL, tile-mend-3 and top-mend-2, whose whole runs gave SIGNOFF
-PASS at `emu_tile` (signoff-tile-8) and at `emu` (signoff-top-9). The
-design is **not signed off**, and release 1.0 has not been made.
+(run rebuild-1). The tile gives SIGNOFF PASS (signoff-tile-10). The top's
+last ECO round (top-last-eco-1) then moved its clock buffers off supply
+rails that had no stack and gave the hold paths from the tiles a margin.
+The top's whole run on that layout (signoff-top-11) passes the static drop
+(1.43% VDD, 1.33% VSS) and every other check but routing, which finds two M6
+spacing markers beside the clock trunk at a net that the round gave a delay
+cell (SS setup +0.7 ps, FF hold +1.3 ps). The flat checks pass every timing check (flat-8) and miss
+both clock limits. The table below gives these figures beside those of the
+layouts of the earlier RTL, tile-mend-3 and top-mend-2, whose whole runs
+gave SIGNOFF PASS at `emu_tile` (signoff-tile-8) and at `emu`
+(signoff-top-9). The design is **not signed off**, because the top's routing
+check fails and the flat clock limits are missed, and release 1.0 has not
+been made.
 
 The clock limits of 595 ps of insertion and 100 ps of skew hold with the 5%
 derate, and the flat clock check judges them so (`make clock-report`). On
-the layouts of rebuild-1 the latest sink is clocked 678.0 ps after the port
+the current layouts the latest sink is clocked 678.0 ps after the port
 with the derate and 645.7 ps without it, and the skew with the derate and
 common-path pessimism removal is 153.1 ps at SS and 115.3 ps at FF, so both
-clock limits are missed (flat-7). Each tile's sinks span 70.1 ps and the
+clock limits are missed (flat-8). Each tile's sinks span 70.1 ps and the
 columns' tile clock pins 36 ps. The earlier layouts of flat-6 gave 619.7 ps
 of insertion with the derate.
 
 Open, with the run that shows each:
 
-- Static IR drop at the top: 2.42% VDD and 2.61% VSS against 2%, at a
-  clock leaf buffer of the spine near column 2 (signoff-top-10), against
-  1.29% on top-mend-2. The cause is not yet found. Listed in
-  `signoff/pending`.
+- Two M6 spacing markers between the clock trunk's wire and two signal wires
+  in the spine between columns 1 and 2, one of them a net that the last ECO
+  round gave a delay cell (signoff-top-11). The round's own route reported
+  none. Listed in `signoff/pending`.
 - Flat insertion and skew with derate: 678.0 ps and 153.1 ps at SS against
-  595 ps and 100 ps, 115.3 ps of skew at FF (flat-7). Listed in
+  595 ps and 100 ps, 115.3 ps of skew at FF (flat-8). Listed in
   `signoff/pending`.
-- Flat hold at FF: -2.0 ps from S1's result registers into merge stage 1
-  (flat-7). Listed in `signoff/pending`.
+- The top's grid leaves the lowest spine rails over each south tile's pin
+  span without an M2 to M5 stack for up to 108 um, because pdngen gives the
+  mirrored tiles' pins the halo of their outer side. The last ECO round keeps
+  clock cells off those rails on the current layout, and a top rebuilt from
+  its floorplan needs the spine halo on that side in `flow/emu/3_pdn.tcl`
+  (top-last-eco-1).
+- The hold margin between flat timing and the top's own timing at the tile
+  outputs is thin: flat hold at FF is +0.2 ps at S3's result registers, and
+  34 tile-output endpoints stay under the last round's 10 ps margin on the
+  top's timing (flat-8).
 - `make signoff` from a clean checkout has not run to its end (release-1).
   Every detailed route after the route stage still takes about an hour or
   more however few nets it changes, a route stopped at a pin without an
@@ -64,8 +76,8 @@ Open, with the run that shows each:
   numbered 109 before the RTL change (mutants-3, mutant-proof-1,
   bench-reset-2).
 
-`signoff/pending` holds a fault of the command's early run (see Tools) and
-the project's own rows for the two clock figures.
+`signoff/pending` holds a fault of the command's early run (see Tools), the
+top's routing markers and the project's own rows for the two clock figures.
 
 ## Targets and results
 
@@ -83,28 +95,30 @@ the flat checks and the top's whole run were made on tile-mend-3. The top's
 tree was built against the tile's tree-stage clock report, which its ECO's
 clock step then corrects. rebuild-1 was built from a clean `build/` with the
 RTL of commit 369a9a2 and the flow of commit 266572e, the top's ECO closing
-stage with commit 7df92c8 and its mend stage with commit 3ccf2a1.
+stage with commit 7df92c8 and its mend stage with commit 3ccf2a1. The top's
+last ECO round (commit 14917c2) ran on that mend stage's database
+(top-last-eco-1).
 
-| target | specification | first full pass | final layouts of the earlier RTL | rebuild-1 (current RTL) | run |
+| target | specification | first full pass | final layouts of the earlier RTL | rebuild-1 with top-last-eco-1 (current) | run |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +36.2 ps, top +1.4 ps, flat +1.4 ps | tile +15.7 ps, top +1.7 ps, flat +1.7 ps | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
-| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | tile +4.2 ps, top +1.5 ps, flat -2.0 ps (missed) | signoff-tile-8, signoff-top-9, flat-6, rebuild-1 |
-| insertion, flat, with 5% derate | at most 595 ps | 602.0 to 727.5 ps at SS without derate (missed) | 619.7 ps at SS (missed), 451.2 ps at FF; without derate 590.2 ps and 429.7 ps | 678.0 ps at SS (missed), 497.9 ps at FF; without derate 645.7 ps and 474.1 ps | flat-6, flat-7 |
-| skew, flat, with 5% derate and pessimism removal | at most 100 ps | 125.6 ps at SS without derate (missed) | not measured; without derate 69.4 ps at SS, 52.0 ps at FF; bound without pessimism removal 144.0 ps and 104.8 ps | 153.1 ps at SS, 115.3 ps at FF (missed); without derate 106.1 ps and 80.9 ps | flat-6, flat-7 |
-| slew | at most 320 ps | tile 183 pins, top 25 pins over | none over, worst tile 313.6 ps, top 319.5 ps | none over, worst tile 318.2 ps, top none over after its mend | signoff-tile-8, signoff-top-9, rebuild-1 |
+| core clock, setup at SS | 937.5 ps | tile -17.5 ps, top -6.7 ps, flat -34.5 ps | tile +36.2 ps, top +1.4 ps, flat +1.4 ps | tile +15.7 ps, top +0.7 ps, flat +0.7 ps | signoff-tile-8, signoff-top-9, flat-6, signoff-tile-10, signoff-top-11, flat-8 |
+| hold at FF | no violation | tile -4.3 ps, top -4.6 ps, flat -18.2 ps | tile +4.5 ps, top +1.7 ps, flat +0.2 ps | tile +4.2 ps, top +1.3 ps, flat +0.2 ps | signoff-tile-8, signoff-top-9, flat-6, signoff-tile-10, signoff-top-11, flat-8 |
+| insertion, flat, with 5% derate | at most 595 ps | 602.0 to 727.5 ps at SS without derate (missed) | 619.7 ps at SS (missed), 451.2 ps at FF; without derate 590.2 ps and 429.7 ps | 678.0 ps at SS (missed), 497.8 ps at FF; without derate 645.7 ps and 474.1 ps | flat-6, flat-8 |
+| skew, flat, with 5% derate and pessimism removal | at most 100 ps | 125.6 ps at SS without derate (missed) | not measured; without derate 69.4 ps at SS, 52.0 ps at FF; bound without pessimism removal 144.0 ps and 104.8 ps | 153.1 ps at SS, 115.3 ps at FF (missed); without derate 106.1 ps and 80.9 ps | flat-6, flat-8 |
+| slew | at most 320 ps | tile 183 pins, top 25 pins over | none over, worst tile 313.6 ps, top 319.5 ps | none over, worst tile 318.2 ps, top none over | signoff-tile-8, signoff-top-9, signoff-tile-10, signoff-top-11 |
 | throughput | at least 666 edges per 1000 cycles | 666 | 666 | 666 | signoff-tile-8, rebuild-1 |
 | tile cells | planned 54,000 (estimate 27,000) | 44,027 | 42,208 | 42,350 | signoff-tile-8, rebuild-1 |
-| top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | same RTL | 32,223 | synthesis-1, signoff-top-10 |
-| starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | 61.5% of the tile after routing | tile-cts-3, `make metrics` (flat-6, flat-7) |
+| top cells | planned 24,000 (estimate 12,000) | 32,358, under the 1.5x size bar, over the plan | same RTL | 32,223 | synthesis-1, signoff-top-11 |
+| starting utilization | 53% | 53.0% of the tile core with its SRAMs | 52.5% in the frozen outline, 61.0% after routing | 61.5% of the tile after routing | tile-cts-3, `make metrics` (flat-6, flat-8) |
 | die outline | frozen at RTL freeze | 621.648 x 310.770 um, tile 142.938 x 133.920 um (19,142 um²) | same, goals 193,200 um² and 19,150 um² met | same | signoff-tile-8, signoff-top-9, rebuild-1 |
-| channels between tiles | at most 12 um | 9.990 um | 9.990 um | 9.990 um | `make metrics` (flat-6, flat-7) |
-| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | tile 2.5%, top 3.2%, whole engine 2.6% | `make metrics` (flat-6, flat-7) |
-| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | tile 3.4%, top 6.6%, whole engine 3.7% | `make metrics` (flat-6, flat-7) |
+| channels between tiles | at most 12 um | 9.990 um | 9.990 um | 9.990 um | `make metrics` (flat-6, flat-8) |
+| hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | tile 2.5%, top 3.2%, whole engine 2.6% | `make metrics` (flat-6, flat-8) |
+| SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | tile 3.4%, top 6.6%, whole engine 3.7% | `make metrics` (flat-6, flat-8) |
 | testbench coverage | 90% of lines and branches | 99.2% lines, 99.2% branches (tile) | 99.2%, 99.2% (tile) | 99.5%, 99.7% (tile), 99.4%, 99.3% (top) | signoff-tile-8, signoff-tile-10, bench-reset-2 |
 | mutants | 85% of 30, 70% of 20 in control | tile draw 29 of 30 and 18 of 20 | tile draw 96.7% and 100% with the testbench's own tile (96.7% and 95% before), top draw 100% and 90%, its survivor 104 proved to change no output | tile draw 96.7% and 100%, top draw 100% and 90%, survivors 104 and 110 (bench-reset-2) | mutants-4, mutant-proof-1, signoff-tile-8, signoff-top-9, rebuild-1 |
-| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | 2 of 2, 19 of 19 | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-6), rebuild-1 |
-| routing | no violation | tile 0, top 0 | tile 0, top 0 | tile 0, top 0 | tile-mend-3, top-mend-2, rebuild-1 |
-| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | tile 0.75%, top 2.42% VDD, 2.61% VSS (missed) | signoff-tile-8, signoff-top-9, signoff-tile-10, signoff-top-10 |
+| scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | 2 of 2 (flat-7), 19 of 19 (flat-8) | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-6, flat-7, flat-8) |
+| routing | no violation | tile 0, top 0 | tile 0, top 0 | tile 0; top 0 in its router's report, 2 M6 spacing markers in its whole run (missed) | tile-mend-3, top-mend-2, rebuild-1, top-last-eco-1, signoff-top-11 |
+| IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | tile 0.75%, top 1.43% VDD, 1.33% VSS | signoff-tile-8, signoff-top-9, signoff-tile-10, signoff-top-11 |
 
 Timing figures of paths through the SRAMs rest on their typical-only views
 and are estimates: setup and hold at both levels and flat, and the SRAM clock
@@ -137,7 +151,7 @@ flops.
                              # global placement with its checks, early sign-off runs
     make tile-final          # the tile to GDS through its ECO and mend stages (tile-abstract
                              # for its LEF and Liberty views)
-    make top-final           # the top to GDS through its ECO and mend stages (see below for
+    make top-final           # the top to GDS through its ECO, mend and last ECO stages (see below for
                              # the tile views that each stage reads)
     make handoff             # the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
                              # and FF, netlists, SPEF, SDC) in build/handoff with a listing
@@ -163,7 +177,12 @@ repairs what the repair round's extracted wires still show and routes again
 only if it changed something. Where its setup repair stops on a net whose
 global route the resizer cannot walk (RSZ-0074), it runs again without
 buffer removal, and the mend stage then puts a buffer halfway along the
-longest wire of each setup path still under zero (rebuild-1). The router can stop at a pin whose access
+longest wire of each setup path still under zero (rebuild-1). At the top a
+last round (`6_last_eco.odb`) follows the mend. It moves every clock cell
+that stands on a supply rail without a stack nearby to rows whose rails have
+one, puts delay cells on hold paths from the tile outputs with less than
+10 ps, and mends and routes again what its route leaves over the slew limit
+(top-last-eco-1). The router can stop at a pin whose access
 points all lie outside one of its workers (DRT-1231). Make then mirrors that
 cell in its row and runs the stage again, up to four times, and each stage's
 list of such cells (`objects/*_mirror.txt`) is kept while it is newer than
