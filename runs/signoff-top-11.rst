@@ -44,3 +44,9 @@ open, so the whole run would give SIGNOFF OPEN on these layouts. That whole
 run was not made.
 
 The mutant survivors are those of bench-reset-2 (104 and 110).
+
+In the same session the tile's early run (``signoff run --early`` on
+``build/emu_tile/4_1_global_place.odb``, its own output folder) was tried
+again with signoff 1.6d. It still fails the two func setup exceptions on the
+scan ports, which the ``tool:`` row in ``signoff/pending`` describes, and
+gives SIGNOFF PARTIAL with 4 passed.
