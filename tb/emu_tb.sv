@@ -239,7 +239,7 @@ module emu_tb;
   endfunction
 
   // a fill is planned before the records that read it, and its beats are pushed when the test wants them
-  function automatic int plan_fill(int atoms, int reserved_percent, int lowest = 0);
+  function automatic int plan_fill(int atoms, int reserved_percent, int lowest = 0, logic zeros = 1'b0);
     int fill;
     int back;
     int order[$];
@@ -257,7 +257,7 @@ module emu_tb;
         planned_beats.push_back('{kind: 2'($urandom_range(2, 3)), addr: 8'($urandom), last: 1'($urandom),
                                   data: {random_word(), random_word()}});
       planned_beats.push_back('{kind: FILL_FEATURE, addr: 8'(order[i]), last: i == order.size() - 1,
-                                data: {random_word(), random_word()}});
+                                data: zeros ? '0 : {random_word(), random_word()}});
       written[back][order[i]] = 1'b1;
     end
     planned_count.push_back(planned_beats.size() - planned_first[fill - 1]);
@@ -1273,6 +1273,40 @@ module emu_tb;
     apply(random_config(), 0);
   endtask
 
+  // the first edges after the release repeat the destination of those before the fall and must start
+  // a new segment, whose result the weight load behind them waits for. they read zero features and
+  // radial values, so their messages are zero whatever the weights hold. the weights are loaded only
+  // behind them, because a weight load ends an open segment by itself.
+  task automatic core_reset_inside_segment();
+    logic [15:0] dst;
+    longint accepted;
+    drain();
+    dst = fresh_dst();
+    accepted = u_score.edges_accepted;
+    put_segment(dst, 300);
+    end_beat();
+    while (u_score.edges_accepted < accepted + 8)
+      @(posedge core_clk);
+    cycles($urandom_range(4, 60));
+    random_delay(core_period);
+    assert_core_reset(core_period * $urandom_range(16, 40));
+    push_fill(plan_fill(16, 0, 0, 1'b1));
+    put_swap();
+    for (int i = 0; i < 6; i++)
+      put_record(edge_record(dst, {8'($urandom), pick_atom()}, '0));
+    put_flush();
+    end_beat();
+    release_core_reset();
+    drain();
+    new_weights();
+    push_weight_load(1'b1);
+    push_fill(plan_fill(ATOMS, 0));
+    put_swap();
+    put_segments(4, 1, 8);
+    put_flush();
+    drain();
+  endtask
+
   task automatic measure_apply(output int round_trip);
     config_t settings;
     int id;
@@ -1379,6 +1413,7 @@ module emu_tb;
       random_delay(core_period);
       restart_after_core_reset(core_period * $urandom_range(16, 40));
     end
+    core_reset_inside_segment();
 
     // a core reset at each cycle of an apply
     drain();
