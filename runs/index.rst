@@ -549,7 +549,9 @@ an ECO) and :doc:`report-order-1` (the stages' port budgets against the whole
 run's), and the tree probe after it is :doc:`tile-cts-4`. Where the ECO stage spends its time, with its probes, is in :doc:`eco-time-1`,
 and the ECO in one repair round and a closing round, as two stages, in
 :doc:`eco-time-2`. The tests for transfers after a fabric release and for
-the status snapshot at each reset are in :doc:`bench-reset-2`, and the whole
+the status snapshot at each reset are in :doc:`bench-reset-2`, the test of a
+core reset inside a segment whose destination continues after the release in
+:doc:`mutants-5`, and the whole
 runs on rebuild-1's tile and top in :doc:`signoff-tile-10` and
 :doc:`signoff-top-10`, and its flat checks in :doc:`flat-7`. The top's last
 ECO round is in :doc:`top-last-eco-1`, with the whole run on its top in

@@ -1298,13 +1298,7 @@ module emu_tb;
     end_beat();
     release_core_reset();
     drain();
-    new_weights();
-    push_weight_load(1'b1);
-    push_fill(plan_fill(ATOMS, 0));
-    put_swap();
-    put_segments(4, 1, 8);
-    put_flush();
-    drain();
+    fresh_job(4, 8);
   endtask
 
   task automatic measure_apply(output int round_trip);

@@ -95,6 +95,9 @@ Open, with the run that shows each:
   access point (DRT-1231) costs its round again, and the mend stage still
   routes once after the ECO on the tile (eco-time-2).
 - The early run's scan-port exceptions (`tool:` row in `signoff/pending`).
+- The testbench's `snapshot_core` test finds no release to test with seeds
+  21, 22, 24 and 27 and then fails the run. The seed that sign-off runs
+  (7) passes (mutants-5).
 - Two mutant survivors change only the latency of a result, which the
   specification leaves free: 21 of the tile draw and 110 of the top draw,
   numbered 109 before the RTL change (mutants-3, mutant-proof-1,
@@ -139,7 +142,7 @@ last ECO round (commit 14917c2) ran on that mend stage's database
 | hold buffers | under 10% of cell area | tile 2.6%, top 7.6%, whole engine 3.1% | tile 2.4%, top 3.1%, whole engine 2.5% | tile 2.5%, top 3.2%, whole engine 2.6% | `make metrics` (flat-6, flat-8) |
 | SLVT share | at most 28% | tile 4.4%, top 6.1%, whole engine 4.6% | tile 3.5%, top 6.8%, whole engine 3.8% | tile 3.4%, top 6.6%, whole engine 3.7% | `make metrics` (flat-6, flat-8) |
 | testbench coverage | 90% of lines and branches | 99.2% lines, 99.2% branches (tile) | 99.2%, 99.2% (tile) | 99.5%, 99.7% (tile), 99.4%, 99.3% (top) | signoff-tile-8, signoff-tile-10, bench-reset-2 |
-| mutants | 85% of 30, 70% of 20 in control | tile draw 29 of 30 and 18 of 20 | tile draw 96.7% and 100% with the testbench's own tile (96.7% and 95% before), top draw 100% and 90%, its survivor 104 proved to change no output | tile draw 96.7% and 100%, top draw 100% and 90%, survivors 104 and 110 (bench-reset-2) | mutants-4, mutant-proof-1, signoff-tile-8, signoff-top-9, rebuild-1 |
+| mutants | 85% of 30, 70% of 20 in control | tile draw 29 of 30 and 18 of 20 | tile draw 96.7% and 100% with the testbench's own tile (96.7% and 95% before), top draw 100% and 90%, its survivor 104 proved to change no output | tile draw 96.7% and 100%, top draw 100% and 90%, survivors 104 and 110 (bench-reset-2, mutants-5) | mutants-4, mutant-proof-1, signoff-tile-8, signoff-top-9, rebuild-1, mutants-5 |
 | scan chains | every chain shifts | 2 of 2 (tile), 19 of 19 (top) | 2 of 2, 19 of 19 | 2 of 2 (flat-7), 19 of 19 (flat-8) | `make check-scan-shift-tile`, `check-scan-shift-top` (flat-6, flat-7, flat-8) |
 | routing | no violation | tile 0, top 0 | tile 0, top 0 | tile 0; top 0 in its router's report, 2 M6 spacing markers in its whole run (missed) | tile-mend-3, top-mend-2, rebuild-1, top-last-eco-1, signoff-top-11 |
 | IR drop | 3% per rail (1% tile, 2% top) | tile 0.59%, top 2.88% VDD, 3.36% VSS (missed) | tile 0.76%, top 1.29% | tile 0.75%, top 1.43% VDD, 1.33% VSS | signoff-tile-8, signoff-top-9, signoff-tile-10, signoff-top-11 |
