@@ -25,11 +25,12 @@ every segment returned. The next weight load or apply waits for that report
 forever. *Interface*, "Segments", requires a new segment at the first edge
 record after a core reset, so the fault breaks a stated rule.
 
-Any halt, flush or new segment clears ``open``. Every restart in the bench
-loaded the weights first, as *Interface*, "Core reset alone", asks of
-software, and the weight load's halt cleared the flag before any edge was
-dealt. Every record after a reset also had a fresh destination. Either one
-hides the fault.
+A halt or a flush clears ``open``. An edge record with a new destination
+starts its segment correctly, and the close that the flag adds goes to a
+tile that holds nothing. Every restart in the bench loaded the weights
+first, as *Interface*, "Core reset alone", asks of software, so the weight
+load's halt cleared the flag before any edge was dealt, and every record
+after a reset also had a fresh destination. Either one hides the fault.
 
 Test added
 ----------
@@ -76,7 +77,15 @@ The 63 fill beats are the weight load and the fill behind it, held at the
 port because the dealer never reports every segment returned.
 
 On the unchanged RTL, the whole run of seed 7 ended at 57 us of simulated
-time in 4.7 s, against 54 us in 4.0 s before.
+time in 4.7 s, against 54 us in 4.0 s before. In CI on a clean clone of
+commit fb1cbe0 (8 passed, 0 failed), ``signoff run signoff/emu.toml --only
+lock,design,bench,mutants`` passed the bench (16 of 16, 82 s of runs in
+all) and the mutants (30 of 30, and 18 of 20 in control with 104 and 110
+surviving, as before). Coverage of the top stayed at 99.4% of lines and
+99.3% of branches.
+
+Not met
+-------
 
 The whole run with seeds 21, 22, 24 and 27 fails in ``snapshot_core``, on
 this bench and on that of commit 89d9bd1 alike, with the unchanged RTL::
@@ -87,8 +96,4 @@ That test moves a core release by whole core periods until the fabric edge
 that copies the status lies less than half a core period after a core edge,
 and with these seeds its search ends without one. The failure is the
 bench's own, and the run that sign-off makes (seed 7) passes. The search
-has not been changed. In CI on a clean
-clone of commit ba62847, ``signoff run signoff/emu.toml --only
-lock,design,bench,mutants`` passed the bench (16 of 16, 84 s of runs in
-all) and the mutants (30 of 30, and 18 of 20 in control with 104 and 110
-surviving, as before).
+has not been changed.
