@@ -68,13 +68,22 @@ proc connection_snapshot {} {
 }
 
 # nets with other pins than at the snapshot, or on an instance that is new, resized or moved.
-# comparing the pins catches the nets a removed buffer has merged
+# comparing the pins catches the nets a removed buffer has merged. a cell swapped to another
+# threshold voltage keeps its nets' wires, because the kit's flavours of a cell differ only in
+# their implant layers
+proc same_footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
 proc changed_nets {placement connections} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $placement $name] &&
-        [dict get $placement $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict exists $placement $name]} {
+      lassign [dict get $placement $name] location master
+      if {$location eq [$inst getLocation] &&
+          [same_footprint $master] eq [same_footprint [[$inst getMaster] getName]]} continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

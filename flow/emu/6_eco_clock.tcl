@@ -98,14 +98,19 @@ proc tree_gates {net} {
   return $gates
 }
 
-# the delay buffers in front of a pin, nearest first, each with its own delay
+# the delay buffers in front of a pin, nearest first, each with its own delay.
+# the buffer whose input lies on a trunk or H-tree net is left out and stays. taking it out routes
+# that trunk net again, and the router then stayed for more than 80 minutes in one worker of its
+# pass over guide tiles (run trunk-route-1)
 proc delay_chain {pin} {
   set chain {}
+  set trunk [trunk_nets]
   set iterm [find_iterm $pin]
   while {1} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^clock_(delay|trim)_\d+$} [[$driver getInst] getName]]} break
     set input [[$driver getInst] findITerm A]
+    if {[$input getNet] in $trunk} break
     lappend chain [$driver getInst] [expr {[ss_arrival [iterm_name $iterm]] - [ss_arrival [iterm_name $input]]}]
     set iterm $input
   }
@@ -207,14 +212,45 @@ if {[info exists ::env(CLOCK_TRIM_DRY)]} {
 }
 
 # delay changes
+# what a gate root cannot move is left to the gates below it. a gate still late by more than
+# swap_limit after its own chain takes the SLVT cell of its size, about 18 ps faster at SS
+set swap_limit 10.0
+set swapped 0
+set trunk_pins [dict create]
+foreach net [trunk_nets] {
+  dict set trunk_pins [$net getName] [net_pins $net]
+}
 set lines [list [format "tile insertion middle at ss %.1f ps" $tile_middle]]
+set root_left [dict create]
 foreach {pin shift chain column target} $plan {
+  set gate [expr {![string match column_* $pin]}]
+  if {$gate} {
+    set shift [expr {$shift + [dict get $root_left $column]}]
+  }
   set moved [shift_pin $pin $shift $chain]
-  if {[string match column_* $pin] || abs($moved) > 0} {
+  if {[string match column_gate_root_* $pin]} {
+    dict set root_left $column [expr {$shift - $moved}]
+  }
+  set left [expr {$shift - $moved}]
+  set inst [[find_iterm $pin] getInst]
+  set master [[$inst getMaster] getName]
+  if {$gate && $left < -$swap_limit && [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL faster] &&
+      [[ord::get_db] findMaster $faster] ne "NULL"} {
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+    lappend lines [format "column %d %s left %.1f ps, %s to %s" $column $pin $left $master $faster]
+  }
+  if {!$gate || abs($moved) > 0} {
     lappend lines [format "column %d target %.1f ps %s shift %.1f ps moved %.1f ps" $column $target $pin $shift $moved]
   }
 }
-lappend lines "delay buffers: $removed taken out, $trim_count added"
+lappend lines "delay buffers: $removed taken out, $trim_count added; gates swapped to SLVT: $swapped"
+dict for {name pins} $trunk_pins {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [net_pins $net] ne $pins} {
+    utl::error FLW 98 "the clock step changed the pins of trunk net $name"
+  }
+}
 set report [open $::env(REPORTS)/6_eco_clock.rpt w]
 puts $report [join $lines \n]
 close $report
